@@ -1,0 +1,354 @@
+Destination congestion engine: design plan
+==========================================
+
+The destination congestion engine (``dce``) keeps one congestion record per
+destination for the four 400G ports of the NIC. Every queue pair (QP) that
+sends to a destination shares that record, so flows to one endpoint back off
+together and a new flow starts at the rate already learned. The block is one
+flat level named ``dce`` in ASAP7 on a seven-metal stack, with about 50,000
+standard-cell instances and eight SRAM macros. Its ports, commands, rate rules
+and registers are specified in the interface document. This plan describes
+how they are built.
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs at 900 MHz (1.111 ns) and clocks the engine, the SRAMs and
+the counters. ``clk_cfg`` runs at 450 MHz (2.222 ns) and clocks the AXI4-Lite
+slave and the parameter registers. It is divided outside the block, its rising
+edges coincide with every second edge of ``clk_core``, and both clocks are
+declared from their ports and timed together. Paths between them are ordinary
+timed paths (parameters into the engine, counters and status into the read
+multiplexer, the engine reset), so the block has no synchronizer.
+
+Both resets are synchronous and timed on ``clk_cfg``. Each is first captured
+in a ``clk_cfg`` flip-flop next to its pin. The captured ``rst_core_n`` then
+passes to a ``clk_core`` flip-flop over a full 1.111 ns path, because a direct
+capture in ``clk_core`` would leave under 100 ps after the 1.0 ns input delay.
+Every flip-flop has a synchronous reset or none, since no ASAP7 scan
+flip-flop has an asynchronous one. Each domain's registered reset also opens
+every clock gate in that domain, so that gated banks see the reset.
+
+Modes
+-----
+
+In ``func`` mode ``scan_en`` and ``scan_mode`` are 0. In ``shift`` mode both
+clocks run at 100 MHz, both scan inputs are 1, every clock gate is open
+through its test enable, and the SRAM chip enables are held low. Every
+flip-flop is a scan flip-flop on one of eight chains, stitched by location
+after the first global placement: chains 0 to 6 on ``clk_core`` and chain 7
+on ``clk_cfg``, so no chain mixes clocks.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (um)
+     - Contents
+   * - Destination table
+     - ``fakeram_256x128``
+     - 4
+     - 16.72 x 84.0
+     - one way each, 256 sets
+   * - Back-pointers
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - 4,096 QPs, four entries a word
+
+The macros are single-ported, with 218 ps clock-to-output and 50 ps setup
+and hold, from a typical-only Liberty view that is derated by 10%. Every
+timing figure that rests on them is an estimate. Each sits behind a wrapper
+(``dce_sram_256x128``, ``dce_sram_256x64``). Writes have no mask, so every
+write is a whole word. Their total area is 8,426.9 um2.
+
+Record layout (128 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [127:72]
+     - tag, upper 56 bits of the key mix
+   * - [71]
+     - valid
+   * - [70:66]
+     - generation
+   * - [65:54]
+     - flow count
+   * - [53:40]
+     - current rate
+   * - [39:26]
+     - target rate
+   * - [25:16]
+     - alpha
+   * - [15:7]
+     - smoothed RTT
+   * - [6:0]
+     - last-decrease stamp
+
+The mix is invertible and its lower 8 bits give the set, so the tag and the
+set together give back the whole key. A back-pointer entry is 16 bits: valid
+[15], way [14:13], set [12:5] and generation [4:0]. QP bits [11:10] select the
+bank, bits [9:2] the word and bits [1:0] the entry, at bits
+[16 e + 15 : 16 e] of the word. An empty entry is all zeros.
+
+Slot schedule
+-------------
+
+The engine issues at most one command in every slot of two cycles. Slot
+edges are fixed from the end of the SRAM clear. Every SRAM is read at an edge
+of one parity and written at an edge of the other, so that one command's
+read and an older command's write never meet at a macro. With I the edge at
+which a command issues, its stages are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Edge
+     - Unit
+     - Work in the cycle ending at this edge
+   * - I
+     - ``dce_issue``
+     - The queue head is taken into the issue register.
+   * - I+1
+     - ``dce_hash``, ``dce_bptr``
+     - The key is mixed into set and tag. The back-pointer bank captures the
+       read of the QP's word.
+   * - I+2
+     - ``dce_bptr``, ``dce_table``
+     - The word is merged with the entry decided two slots ahead, the entry
+       is picked, and the table ways capture the read of one or all four
+       ways. The walker's read goes to a way that the command leaves free.
+   * - I+3
+     - ``dce_table``, ``dce_lru``
+     - Each way's read data is captured beside the macro, with tag, valid,
+       generation and flow count forwarded from the match registers of the
+       commands one and two slots ahead. The set's use order is read.
+   * - I+4
+     - ``dce_table``
+     - Match: tag compare, victim choice, staleness, new tag, valid,
+       generation and flow count, the back-pointer entry, the use order and
+       the due bit.
+   * - I+5
+     - ``dce_rate``
+     - Rate fields are forwarded, then alpha, smoothed RTT, age, the cut
+       decision and the increase target are computed.
+   * - I+6
+     - ``dce_rate``, ``dce_bptr``
+     - The cut multiply (14 x 10 bits) and the write-back select give the
+       result register. The back-pointer bank captures its write.
+   * - I+7
+     - ``dce_table``, ``dce_share``
+     - The way captures the record write. The share divider starts.
+   * - I+8, I+9
+     - ``dce_share``
+     - Divider stages.
+   * - I+10
+     - ``dce_egress``
+     - The update register is loaded, or at I+11 for a command that
+       issued one cycle after it was accepted.
+
+A command accepted at edge e issues at e+1 or e+2, depending on the slot
+phase, or later when the queue holds older commands. Its update register is
+loaded at I+10, one cycle later when I = e+1, so the update is sampled at
+e+13 for either phase. The plan's count of 13 cycles without contention is
+kept, with one cycle of margin to the limit of 14. The back-pointer read
+feeds the table address in the same cycle, without a capture register,
+because the cycle holds only the bank select, one forwarding multiplexer, the
+entry select and the address multiplexer after the macro's 218 ps.
+
+Reads of the table are captured at I+2 and writes at I+7, so a command's
+write reaches the macro after the reads of the two commands behind it. The
+back-pointer bank is read at I+1 and written at I+6, which leaves the same two
+commands to forward.
+
+Forwarding
+----------
+
+Commands and walker visits behave as if each completed before the next one
+starts, in the order command of slot n, walker visit of slot n, command of
+slot n+1. No hazard stalls issue, so every value that an older operation has
+not yet written is forwarded at the stage that uses it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Stage
+     - Fields
+     - Sources, newest first
+   * - Back-pointer pick (I+1 to I+2)
+     - the QP's word
+     - the entry decided by the command two slots ahead, then the macro
+   * - Back-pointer write (I+5 to I+6)
+     - the QP's word
+     - the entry decided by the command one slot ahead, then the picked
+       word
+   * - Table capture (I+2 to I+3)
+     - tag, valid, generation, flow count of each way read
+     - match register of the command one slot ahead, then that of two slots
+       ahead, then the macro
+   * - Rate stage (I+4 to I+5)
+     - current and target rate, alpha, smoothed RTT, last decrease
+     - result registers of the command and walker one slot ahead, then the
+       write registers of the command and walker two slots ahead, then the
+       captured data
+
+The rate stage is the loop that bounds the clock. The forwarding select,
+alpha update, age and cut decision take the first cycle, the multiply, the
+increase and the write-back select the second, with one register between
+them. The selects are decided at the match stage and registered, so the loop
+holds only an AND-OR multiplexer of five sources. A third rate stage would
+break back-to-back commands to one record.
+
+A back-pointer entry is decided at the match stage, too late for the pick of
+the command one slot behind. The pick of a command X therefore applies the
+command X-1 of the slot just before it by rule:
+
+* X-1 is a teardown of the same QP. The entry is empty for X.
+* X-1 is a setup of the same QP and the entry that X picked is empty. X-1
+  either allocates or refuses, which is known only at X-1's match. X reads all
+  four ways of X-1's set (known at issue from the hash), and at its own match
+  takes the way and generation from X-1's match register, or an empty entry
+  if X-1 was refused.
+* Otherwise X-1 leaves the entry as X picked it. An event whose entry is
+  stale clears it, but X then finds the same generation mismatch.
+
+A setup always reads all four ways of its own set, and is refused at its
+match when the entry, after the rule above, is not empty.
+
+Victim choice and use order
+---------------------------
+
+``dce_lru`` keeps six bits for each set in flip-flops: for each pair of ways,
+which was used more recently. The row is read at I+3 and written at I+4, two
+cycles before the next command reads it, so it needs no forwarding. The
+victim search for a free way starts at way (set mod 4), so the first
+destinations of different sets fall into different ways.
+
+Increase-timer walker
+---------------------
+
+``dce_walker`` holds one due bit for each record (1,024 flip-flops), the tick
+and period counters and the candidate pointer, which advances one record in
+every slot. A period tick sets every due bit at I+3 of the slot it precedes,
+between the match stages of the commands before and after it. The walker
+reads its candidate at I+2 whenever the slot's command leaves that way free,
+and decides at its match stage (I+4), with the forwarded valid bit and the
+due bit, whether to commit. A committed visit runs its increase beside the
+command's rate stage, writes its way at I+7, and passes its share through
+the divider one cycle after the command's.
+
+Because the walker is forwarded to the commands behind it and forwards from
+the commands ahead of it, it needs no blocking window around busy records.
+It is blocked only in a slot whose command reads its way. A record that is
+busy in most slots is raised by its own commands, which apply the increase
+when the record is due.
+
+Share and egress
+----------------
+
+``dce_share`` divides four times the current rate (16 bits) by the flow count
+(12 bits, at least 1) in a restoring divider of three stages, one operation a
+cycle: the command's in the first cycle of the slot and the walker's in the
+second. The quotient is clamped to at least 1.
+
+``dce_egress`` sends each command's update at its fixed latency. The walker's
+record updates wait in a two-entry buffer for a cycle without a command
+update. Each slot carries at most one command update and one record update in
+two cycles, so the buffer holds at most one update at the end of a slot.
+
+SRAM clear
+----------
+
+After a reset of the engine, ``dce_clear`` writes zeros into all 256 words of
+the eight macros, one word a cycle, with the issue and walker held off. The
+queue does not accept a command until the clear is done.
+
+Clock gating
+------------
+
+Every register bank with an enable is clocked through ``dce_clock_gate``,
+which wraps the ASAP7 integrated clock gate with its test enable on
+``scan_en``. Gated banks are the queue entries, the use-order rows in groups
+of four sets, the due bits in groups of 32, the capture and match registers,
+the rate, share and egress pipelines, the parameters and the counters. The
+aim is that at least 85% of the flip-flops sit behind a clock gate.
+
+Main sizes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Records
+     - 1,024 (4 ways x 256 sets)
+   * - QPs
+     - 4,096
+   * - Queue
+     - ``INGRESS_DEPTH`` entries of 98 bits, 16 planned, 8 to 20 allowed
+   * - Use-order state
+     - 1,536 flip-flops
+   * - Due bits
+     - 1,024 flip-flops
+   * - Counters
+     - 12 x 32 bits
+   * - Latency
+     - 13 cycles, limit 14
+   * - Throughput
+     - one command a slot, 450.05 M/s at 1.111 ns
+
+Floorplan
+---------
+
+The die is a rectangle with an aspect ratio of 1.6, long axis west to east.
+Its core holds the macro area and the scan-inserted cell area at 52%
+utilization. With 8,427 um2 of macros and about 6,000 um2 of cells, the
+first estimate is a core of about 211 x 132 um. The outline is fixed at RTL
+freeze from the synthesis of that freeze.
+
+The eight macros stand in one row along the south edge, in data-flow order.
+The back-pointer banks come first, stacked two high in two columns whose pin
+edges face a shared logic channel. The four table ways follow as two facing
+pairs, each pair mirrored so that its pin edges face a channel of about
+18 um. The capture flip-flops and forwarding multiplexers of each way sit in
+that channel, so the 128-bit read buses stay short and run on M2 to M5 beside
+the macros. The corridor north of the macros holds the logic: from west to
+east the queue and issue logic, the back-pointer logic, the match, use-order
+and rate logic above the table, and the share divider and egress at the east
+edge. The registers sit near the north pins.
+
+Ingress pins are on M4 on the west edge, egress pins on M4 on the east edge,
+and the AXI, clock, reset and scan pins on M5 on the north edge. Signals
+route on M2 to M7. The power grid has M1 and M2 rails, M5 straps that also
+reach the macros' M4 supply pins, M6 straps, and M7 straps that are the
+block's supply pins. Straps on M6 and on M7 each take at most a quarter of
+that layer's tracks. Static IR drop must stay within 3% on each rail,
+counting 3 mW for each 256x128 macro and 2 mW for each 256x64 macro.
+
+Technology
+----------
+
+A script derives the technology LEF and the router views from the installed
+ASAP7 platform. It removes M8, M9, V7, V8 and V9 with their vias and via
+rules, and nothing else. The derived views are written under ``build/`` and
+named under ``[platform]`` in the sign-off configuration, so the kit's DRC
+and LVS decks still apply.
+
+Verification
+------------
+
+The testbench is written from the interface document. Its scoreboard is a
+reference model that executes commands and walker visits one slot at a time
+in the order given above, and predicts every update, its cycle for flow
+updates and its order for record updates, and every counter.
