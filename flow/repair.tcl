@@ -1,0 +1,24 @@
+source flow/load.tcl
+load_stage 3_2_scan_stitch
+source $::env(STACK_DIR)/fastroute.tcl
+
+# electrical repair, then setup at the slow corner, the only one loaded
+estimate_parasitics -placement
+buffer_ports
+# the scan controls are constant in each mode, so buffer_ports passes them over
+foreach port {scan_en scan_mode} {
+    insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+repair_design
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement
+
+check_macros
+check_supplies
+check_endpoints
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $build/3_3_repair_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/3_3_repair_electrical.rpt
+save_stage 3_3_repair
