@@ -263,12 +263,13 @@ L = 127 and the generation of the replaced record plus one (modulo 32).
 Time
 ~~~~
 
-The engine counts slots from the first slot after its reset. Slot 0 begins at
-the first rising edge at which ``ing_ready`` is high after the reset, and slot
-n begins 2n cycles later. A tick occurs before slot n whenever n > 0 and n is
-a multiple of ``TIMER_PRESCALER`` + 1. The tick counter ``now`` starts at 0
-and counts ticks modulo 127, so it runs from 0 to 126. Every
-``INCREASE_PERIOD``-th tick (with 0 taken as 1) is a period tick.
+The engine counts slots from the end of the SRAM clear that follows its
+reset. Slot 0 begins at the first rising edge that samples ``ing_ready`` high
+after the reset when ``ENABLE`` is 1, and slot n begins 2n cycles later.
+``ENABLE`` does not move the slots. A tick occurs before slot n whenever
+n > 0 and n is a multiple of ``TIMER_PRESCALER`` + 1. The tick counter
+``now`` starts at 0 and counts ticks modulo 127, so it runs from 0 to 126.
+Every ``INCREASE_PERIOD``-th tick (with 0 taken as 1) is a period tick.
 
 L holds the value of ``now`` at the record's last rate cut, or 127 for no
 recent cut. The age of a record is::
@@ -317,9 +318,10 @@ record is due, before the flow count changes.
 Share
 ~~~~~
 
-The share sent on ``egr_rate`` is max(1, floor(4 R / max(1, F))), with R and
-F after the command. It is never 0 and the divisor is never 0. The stale rate
-is max(1, 4 x ``RATE_MIN``).
+The share sent on ``egr_rate`` by live events, accepted setups and walker
+visits is max(1, floor(4 R / max(1, F))), with R and F after the command. It
+is never 0 and the divisor is never 0. The stale rate is
+max(1, 4 x ``RATE_MIN``). Teardowns send 0.
 
 Victim rule
 ~~~~~~~~~~~
@@ -353,8 +355,10 @@ A candidate that is due but whose way is not free counts in
 The way of the candidate is free in slot n unless the command of slot n reads
 it. A setup reads all four ways. An event or a teardown reads all four ways
 when the command of slot n - 1 was a setup of the same QP that found the QP's
-entry empty. Otherwise an event or a teardown reads the way of its entry if
-the entry is not empty, and nothing if it is empty. Op 3 reads nothing. A slot
+entry empty. An event or a teardown whose entry was cleared by a stale event
+of the same QP in slot n - 1 reads the way that the entry named before. Otherwise an
+event or a teardown reads the way of its entry if the entry is not empty, and
+nothing if it is empty. Op 3 reads nothing. A slot
 without a command reads nothing.
 
 A command to a due record (a live event, a live teardown or a setup that
@@ -505,24 +509,35 @@ decrease window of the same length.
 
 Counters are 32 bits and wrap. A command's counts are made before its flow
 update is sent. Counters are cleared only by the engine's reset, and read 0
-while it lasts.
+from the first ``clk_cfg`` edge at which ``rst_core_n`` is sampled low until
+the clear ends. A read returns a value that the counter held in the two
+``clk_core`` cycles before the read data is registered.
 
 The parameters are read by the engine directly, so a write takes effect
-within a few cycles. Change them while no command is in flight when the
-exact slot matters.
+within a few cycles. A command or a walker visit uses the values present at
+its rate stage, four cycles after it issues. The timer counters count slots
+since the last tick and ticks since the last period tick, so a change of
+``TIMER_PRESCALER`` or ``INCREASE_PERIOD`` keeps the slot numbering above
+only when it is made while the engine is in reset. The other parameters
+behave exactly as above when they are written while no command is in flight
+and no record is due.
 
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~
 
-A write is taken when ``awvalid`` and ``wvalid`` are both high and no write
-response is waiting. ``awready`` and ``wready`` are then high together for one
-cycle, and ``bvalid`` follows in the next cycle and stays high until
-``bready``. A read is taken when ``arvalid`` is high and no read response is
-waiting. ``arready`` is then high for one cycle, and ``rvalid`` with the data
-follows in the next cycle and stays high until ``rready``. A register read
-during a write to it in the same cycle returns the old value. The ready
-signals are low from the first ``clk_cfg`` edge at which ``rst_cfg_n`` is
-sampled low until the first edge at which it is sampled high again.
+Every ready and valid output of the slave is a flip-flop output, because
+the 1.0 ns budgets on both sides leave no time for a path from pin to pin. A
+write is taken when ``awvalid`` and ``wvalid`` have both been high for a cycle
+and no write response is waiting. ``awready`` and ``wready`` are then high
+together for one cycle, and ``bvalid`` follows in the next cycle and stays
+high until ``bready``. A read is taken when ``arvalid`` has been high for a
+cycle and no read response is waiting. ``arready`` is then high for one cycle,
+and ``rvalid`` with the data follows in the next cycle and stays high until
+``rready``. A register read during a write to it in the same cycle returns
+the old value. The ready and valid outputs are low from the first
+``clk_cfg`` edge at which ``rst_cfg_n`` is sampled low until the first edge
+at which it is sampled high again, so a response that is waiting when the
+reset arrives is dropped.
 
 Resets
 ------
@@ -530,9 +545,11 @@ Resets
 Both resets are sampled at rising edges of ``clk_cfg``.
 
 A reset of the engine alone (``rst_core_n`` low) flushes the queue and the
-pipeline. Commands in flight send no update, apart from those already in the
-last stage when the reset arrives. ``ing_ready`` and ``egr_valid`` are low
-from the second ``clk_core`` edge after the reset is sampled. The counters,
+pipeline. Let E be the edge at which ``rst_core_n`` is sampled low.
+``ing_ready`` is low in the cycle after edge E + 1, so a command taken at
+E + 1 is the last one accepted, and it is lost. Updates may still be sampled
+at E + 1 and E + 2, and none after them. Commands in flight send no other
+update. The counters,
 due bits, use order and timers are cleared. When ``rst_core_n`` rises, the
 engine writes zeros into every word of its eight SRAMs, which takes 256
 cycles, and only then raises ``ing_ready`` and ``STATUS.READY``. The
@@ -554,6 +571,7 @@ record. Its events then change the new record, and its teardown removes one of
 the new record's flows.
 
 The age is exact only for a record written at least once in 63 ticks. The
-walker visits every valid record once in each increase period, so this holds
-while ``INCREASE_PERIOD`` is 63 ticks or less and no way is read by a command
-in every slot for that long.
+walker reaches every record within 1,023 slots of each period tick, so this
+holds while ``INCREASE_PERIOD`` + ceil(1023 / (``TIMER_PRESCALER`` + 1)) is 63
+or less and no way is read by a command in every slot for that long. The
+reset values give 4 + 1.

@@ -116,41 +116,42 @@ which a command issues, its stages are:
      - Unit
      - Work in the cycle ending at this edge
    * - I
-     - ``dce_issue``
-     - The queue head is taken into the issue register.
+     - ``dce_issue``, ``dce_bptr``
+     - The queue head is taken into the issue register. The back-pointer
+       bank captures the read of the head's word, addressed from the queue
+       head.
    * - I+1
-     - ``dce_hash``, ``dce_bptr``
-     - The key is mixed into set and tag. The back-pointer bank captures the
-       read of the QP's word.
+     - ``dce_hash``, ``dce_bptr``, ``dce_table``
+     - The key is mixed into set and tag. The word is merged with the entry
+       decided two slots ahead, the entry is picked, and the table ways
+       capture the read of one or all four ways. The walker's read goes to a
+       way that the command leaves free.
    * - I+2
-     - ``dce_bptr``, ``dce_table``
-     - The word is merged with the entry decided two slots ahead, the entry
-       is picked, and the table ways capture the read of one or all four
-       ways. The walker's read goes to a way that the command leaves free.
-   * - I+3
      - ``dce_table``, ``dce_lru``
      - Each way's read data is captured beside the macro, with tag, valid,
        generation and flow count forwarded from the match registers of the
        commands one and two slots ahead. The set's use order is read.
-   * - I+4
+   * - I+3
      - ``dce_table``
      - Match: tag compare, victim choice, staleness, new tag, valid,
        generation and flow count, the back-pointer entry, the use order and
        the due bit.
-   * - I+5
+   * - I+4
      - ``dce_rate``
      - Rate fields are forwarded, then alpha, smoothed RTT, age, the cut
-       decision and the increase target are computed.
-   * - I+6
+       decision and the increase target are computed, and the cut product is
+       reduced to carry-save form.
+   * - I+5
      - ``dce_rate``, ``dce_bptr``
-     - The cut multiply (14 x 10 bits) and the write-back select give the
-       result register. The back-pointer bank captures its write.
-   * - I+7
+     - The product is completed, clamped at the minimum rate and selected
+       against the increase into the result register. The back-pointer bank
+       captures its write.
+   * - I+6
      - ``dce_table``, ``dce_share``
-     - The way captures the record write. The share divider starts.
-   * - I+8, I+9
+     - The way captures the record write. The first divider stage.
+   * - I+7 to I+9
      - ``dce_share``
-     - Divider stages.
+     - Divider stages two to four.
    * - I+10
      - ``dce_egress``
      - The update register is loaded, or at I+11 for a command that
@@ -159,15 +160,16 @@ which a command issues, its stages are:
 A command accepted at edge e issues at e+1 or e+2, depending on the slot
 phase, or later when the queue holds older commands. Its update register is
 loaded at I+10, one cycle later when I = e+1, so the update is sampled at
-e+13 for either phase. The plan's count of 13 cycles without contention is
-kept, with one cycle of margin to the limit of 14. The back-pointer read
-feeds the table address in the same cycle, without a capture register,
-because the cycle holds only the bank select, one forwarding multiplexer, the
-entry select and the address multiplexer after the macro's 218 ps.
+e+13 for either phase. The count of 13 cycles without contention leaves one
+cycle of margin to the limit of 14. The back-pointer read is addressed from
+the queue head, one cycle ahead of the issue register, and its data feeds the
+table address in the next cycle without a capture register. That cycle holds
+the bank select, one forwarding multiplexer, the entry select and the address
+multiplexer after the macro's 218 ps.
 
-Reads of the table are captured at I+2 and writes at I+7, so a command's
+Reads of the table are captured at I+1 and writes at I+6, so a command's
 write reaches the macro after the reads of the two commands behind it. The
-back-pointer bank is read at I+1 and written at I+6, which leaves the same two
+back-pointer bank is read at I and written at I+5, which leaves the same two
 commands to forward.
 
 Forwarding
@@ -185,28 +187,31 @@ not yet written is forwarded at the stage that uses it.
    * - Stage
      - Fields
      - Sources, newest first
-   * - Back-pointer pick (I+1 to I+2)
+   * - Back-pointer pick (I to I+1)
      - the QP's word
      - the entry decided by the command two slots ahead, then the macro
-   * - Back-pointer write (I+5 to I+6)
+   * - Back-pointer write (I+4 to I+5)
      - the QP's word
      - the entry decided by the command one slot ahead, then the picked
        word
-   * - Table capture (I+2 to I+3)
+   * - Table capture (I+1 to I+2)
      - tag, valid, generation, flow count of each way read
      - match register of the command one slot ahead, then that of two slots
        ahead, then the macro
-   * - Rate stage (I+4 to I+5)
+   * - Rate stage (I+3 to I+4)
      - current and target rate, alpha, smoothed RTT, last decrease
      - result registers of the command and walker one slot ahead, then the
        write registers of the command and walker two slots ahead, then the
        captured data
 
-The rate stage is the loop that bounds the clock. The forwarding select,
-alpha update, age and cut decision take the first cycle, the multiply, the
-increase and the write-back select the second, with one register between
-them. The selects are decided at the match stage and registered, so the loop
-holds only an AND-OR multiplexer of five sources. A third rate stage would
+The rate stage is the loop that bounds the clock. The selects are decided at
+the match stage and registered, so the loop holds only an AND-OR multiplexer
+of five sources. The cut is computed as R' = max(``RATE_MIN``,
+ceil(R x (2048 - A') / 2048)), which equals the rule in the interface
+document and needs one product. The first cycle forms 2048 - A' and reduces
+the partial products of R x (2048 - A') to carry-save form, the second adds
+them, compares the sum with ``RATE_MIN`` x 2048 in parallel, and selects
+among the cut, the increase and the unchanged rate. A third rate stage would
 break back-to-back commands to one record.
 
 A back-pointer entry is decided at the match stage, too late for the pick of
@@ -219,8 +224,10 @@ command X-1 of the slot just before it by rule:
   four ways of X-1's set (known at issue from the hash), and at its own match
   takes the way and generation from X-1's match register, or an empty entry
   if X-1 was refused.
-* Otherwise X-1 leaves the entry as X picked it. An event whose entry is
-  stale clears it, but X then finds the same generation mismatch.
+* X-1 is an event of the same QP. X reads the way of the entry that it
+  picked. At its own match X takes the entry from X-1's match register,
+  which is empty when X-1 found the entry stale.
+* Otherwise X-1 leaves the entry as X picked it.
 
 A setup always reads all four ways of its own set, and is refused at its
 match when the entry, after the rule above, is not empty.
@@ -229,7 +236,7 @@ Victim choice and use order
 ---------------------------
 
 ``dce_lru`` keeps six bits for each set in flip-flops: for each pair of ways,
-which was used more recently. The row is read at I+3 and written at I+4, two
+which was used more recently. The row is read at I+2 and written at I+3, two
 cycles before the next command reads it, so it needs no forwarding. The
 victim search for a free way starts at way (set mod 4), so the first
 destinations of different sets fall into different ways.
@@ -239,12 +246,12 @@ Increase-timer walker
 
 ``dce_walker`` holds one due bit for each record (1,024 flip-flops), the tick
 and period counters and the candidate pointer, which advances one record in
-every slot. A period tick sets every due bit at I+3 of the slot it precedes,
+every slot. A period tick sets every due bit at I+2 of the slot it precedes,
 between the match stages of the commands before and after it. The walker
-reads its candidate at I+2 whenever the slot's command leaves that way free,
-and decides at its match stage (I+4), with the forwarded valid bit and the
+reads its candidate at I+1 whenever the slot's command leaves that way free,
+and decides at its match stage (I+3), with the forwarded valid bit and the
 due bit, whether to commit. A committed visit runs its increase beside the
-command's rate stage, writes its way at I+7, and passes its share through
+command's rate stage, writes its way at I+6, and passes its share through
 the divider one cycle after the command's.
 
 Because the walker is forwarded to the commands behind it and forwards from
@@ -257,9 +264,13 @@ Share and egress
 ----------------
 
 ``dce_share`` divides four times the current rate (16 bits) by the flow count
-(12 bits, at least 1) in a restoring divider of three stages, one operation a
-cycle: the command's in the first cycle of the slot and the walker's in the
-second. The quotient is clamped to at least 1.
+(12 bits, at least 1) in a radix-4 divider of four stages, two quotient digits
+a stage, one operation a cycle: the command's in the first cycle of the slot
+and the walker's in the second. The flow count is known at the match stage,
+two cycles before the rate, so its multiples by two and three are formed
+ahead and each digit needs three parallel trial subtractions and a select. A
+radix-2 divider in three stages would need six subtractions in a row in each
+cycle. The quotient is clamped to at least 1.
 
 ``dce_egress`` sends each command's update at its fixed latency. The walker's
 record updates wait in a two-entry buffer for a cycle without a command
