@@ -33,7 +33,7 @@ export SDC_FUNC SLOW_LIBS MACRO_LIBS CELL_LEFS MACRO_LEFS PLACE_DONT_USE DONT_US
 run = $(1) > $(BUILD)/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(2).log; false; }
 
 .PHONY: flow stack check-stack check-stack-case synth floorplan place eqcheck eqcheck-placed \
-        check-floorplan check-floorplan-case picture clean-flow
+        check-floorplan check-floorplan-case signoff-early picture clean-flow
 flow: $(BUILD)/3_3_repair.def
 
 # seven-metal stack
@@ -108,6 +108,10 @@ check-floorplan: $(BUILD)/3_3_repair.def
 check-floorplan-case: $(BUILD)/3_3_repair.def
 	! CHECK_CASE=tests/cases/floorplan/turned_macro.tcl $(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan_case.log 2>&1
 	grep "^FAIL" $(BUILD)/check_floorplan_case.log
+
+# sign-off's early checks of constraints and taps on the placed design
+signoff-early: $(BUILD)/3_3_repair.def
+	signoff run signoff/dce.toml --early $(BUILD)/3_3_repair.def
 
 # layout picture
 picture: $(BUILD)/placed.png
