@@ -22,6 +22,12 @@ set_design_rules -same_polarity
 read_rtl -top dce {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# instantiated clock gates stay, also one whose enable synthesis finds constant
+set clock_gates [get_cells -hierarchical -filter {ref_name =~ ICG*}]
+if {![llength $clock_gates]} { error "no instantiated clock gates found" }
+set_dont_touch $clock_gates
+puts "clock gates kept: [llength $clock_gates]"
+
 synthesize -stages $out/1_synth_stages
 report_results
 report_cell_usage > $out/1_synth_cells.rpt
