@@ -31,17 +31,20 @@ module dce_ingress_queue #(
     localparam COUNT_WIDTH = (INGRESS_DEPTH > 15) ? 5 : 4;
     localparam [POINTER_WIDTH-1:0] LAST = INGRESS_DEPTH[POINTER_WIDTH-1:0] - 1'b1;
     localparam [POINTER_WIDTH-1:0] POINTER_STEP = 1;
+    localparam [POINTER_WIDTH-1:0] SECOND = 1;
     localparam [COUNT_WIDTH-1:0] COUNT_STEP = 1;
     localparam [COUNT_WIDTH-1:0] FULL = INGRESS_DEPTH[COUNT_WIDTH-1:0];
 
     reg ready;
+    reg occupied;
     reg fresh;
     reg [COUNT_WIDTH-1:0] count;
     reg [POINTER_WIDTH-1:0] write_pointer;
-    reg [POINTER_WIDTH-1:0] read_pointer;
+    reg [POINTER_WIDTH-1:0] follow_pointer;
     reg [COUNT_WIDTH-1:0] count_next;
 
     wire push = in_valid & ready;
+    wire head_from_input = push & (count_next == COUNT_STEP);
 
     // occupancy after this edge
     always @(*) begin
@@ -58,11 +61,13 @@ module dce_ingress_queue #(
     always @(posedge clock) begin
         if (reset) begin
             ready <= 1'b0;
+            occupied <= 1'b0;
             fresh <= 1'b0;
             count <= {COUNT_WIDTH{1'b0}};
         end else begin
             ready <= accept_enable & (count_next != FULL);
-            fresh <= push & (count_next == COUNT_STEP);
+            occupied <= (count_next != {COUNT_WIDTH{1'b0}});
+            fresh <= head_from_input;
             count <= count_next;
         end
     end
@@ -75,11 +80,12 @@ module dce_ingress_queue #(
             write_pointer <= (write_pointer == LAST) ? {POINTER_WIDTH{1'b0}} : write_pointer + POINTER_STEP;
     end
 
+    // the entry behind the head, which becomes the head at a pop
     always @(posedge clock) begin
         if (reset)
-            read_pointer <= {POINTER_WIDTH{1'b0}};
+            follow_pointer <= SECOND;
         else if (pop)
-            read_pointer <= (read_pointer == LAST) ? {POINTER_WIDTH{1'b0}} : read_pointer + POINTER_STEP;
+            follow_pointer <= (follow_pointer == LAST) ? {POINTER_WIDTH{1'b0}} : follow_pointer + POINTER_STEP;
     end
 
     // entries
@@ -109,10 +115,27 @@ module dce_ingress_queue #(
         end
     endgenerate
 
-    // head
+    // head register
+    // The head is kept as a copy of its entry, so that the issue register is loaded from flip-flops
+    // and the entry multiplexer has the whole cycle. A command that arrives at an empty head goes
+    // straight in.
+    reg [ENTRY_WIDTH-1:0] head;
+    wire head_clock;
+
+    dce_clock_gate u_head_gate (
+        .clock(clock),
+        .enable(pop | (push & ~occupied) | reset),
+        .test_enable(test_enable),
+        .gated_clock(head_clock)
+    );
+
+    always @(posedge head_clock) begin
+        head <= head_from_input ? in_entry : entry_word[follow_pointer];
+    end
+
     assign in_ready = ready;
-    assign head_valid = (count != {COUNT_WIDTH{1'b0}});
+    assign head_valid = occupied;
     assign head_new = fresh;
-    assign {head_op, head_qp, head_key, head_ecn, head_cnp, head_rtt_valid, head_rtt} = entry_word[read_pointer];
+    assign {head_op, head_qp, head_key, head_ecn, head_cnp, head_rtt_valid, head_rtt} = head;
 
 endmodule
