@@ -64,7 +64,7 @@ set channel 18.36
 set back_gap 2.16
 set halo 1.08
 set step 0.432
-set row_width [expr {8 * $macro_width + 3 * $channel + 2 * $back_gap}]
+set row_width [expr {6 * $macro_width + 3 * $channel + 2 * $back_gap}]
 set spare [expr {$core_width - $row_width}]
 if {$spare < 0} { error "macro row of $row_width um does not fit a core of $core_width um" }
 if {$spare < 16.0} {
