@@ -32,15 +32,33 @@ module dce_regs (
     output [15:0] timer_prescaler
 );
 
+    reg write_ready;
     reg write_pending;
     reg write_error;
+    reg read_ready;
     reg read_pending;
     reg read_error;
     reg [31:0] read_data;
 
     // handshakes
-    wire write_accept = s_axi_awvalid & s_axi_wvalid & ~write_pending & ~reset;
-    wire read_accept = s_axi_arvalid & ~read_pending & ~reset;
+    // ready is registered one cycle after the valids are seen, since the 1.0 ns
+    // budgets on both sides leave no time for a path from pin to pin
+    always @(posedge clock) begin
+        if (reset)
+            write_ready <= 1'b0;
+        else
+            write_ready <= s_axi_awvalid & s_axi_wvalid & ~write_pending & ~write_ready;
+    end
+
+    always @(posedge clock) begin
+        if (reset)
+            read_ready <= 1'b0;
+        else
+            read_ready <= s_axi_arvalid & ~read_pending & ~read_ready;
+    end
+
+    wire write_accept = write_ready & s_axi_awvalid & s_axi_wvalid;
+    wire read_accept = read_ready & s_axi_arvalid;
 
     // write decode
     wire [3:0] write_word = s_axi_awaddr[5:2];
@@ -303,11 +321,11 @@ module dce_regs (
     end
 
     // outputs
-    assign s_axi_awready = write_accept;
-    assign s_axi_wready = write_accept;
+    assign s_axi_awready = write_ready;
+    assign s_axi_wready = write_ready;
     assign s_axi_bvalid = write_pending & ~reset;
     assign s_axi_bresp = {write_error, 1'b0};
-    assign s_axi_arready = read_accept;
+    assign s_axi_arready = read_ready;
     assign s_axi_rvalid = read_pending & ~reset;
     assign s_axi_rdata = read_data;
     assign s_axi_rresp = {read_error, 1'b0};
