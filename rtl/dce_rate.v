@@ -80,14 +80,19 @@ module dce_rate (
     endfunction
 
     // increase thresholds
-    wire [6:0] period = (increase_period == 7'd0) ? 7'd1 : increase_period;
-    wire [10:0] recovery_span = fast_recovery * period;
-    wire [11:0] double_span = {recovery_span, 1'b0};
-
+    // The parameters are taken into clk_core flip-flops before the product, because the path
+    // from the clk_cfg registers has a single clk_core cycle.
+    reg [6:0] period_q;
+    reg [3:0] fast_recovery_q;
     reg [6:0] threshold_additive;
     reg [6:0] threshold_hyper;
 
+    wire [10:0] recovery_span = fast_recovery_q * period_q;
+    wire [11:0] double_span = {recovery_span, 1'b0};
+
     always @(posedge clock) begin
+        period_q <= (increase_period == 7'd0) ? 7'd1 : increase_period;
+        fast_recovery_q <= fast_recovery;
         threshold_additive <= (recovery_span > 11'd127) ? 7'd127 : recovery_span[6:0];
         threshold_hyper <= (double_span > 12'd127) ? 7'd127 : double_span[6:0];
     end
