@@ -49,6 +49,7 @@ module dce #(
 
     // resets
     wire cfg_reset;
+    wire core_reset_early;
     wire core_reset;
 
     dce_reset u_reset (
@@ -56,8 +57,8 @@ module dce #(
         .clk_cfg(clk_cfg),
         .rst_core_n(rst_core_n),
         .rst_cfg_n(rst_cfg_n),
-        .test_enable(scan_en),
         .cfg_reset(cfg_reset),
+        .core_reset_early(core_reset_early),
         .core_reset(core_reset)
     );
 
@@ -95,6 +96,7 @@ module dce #(
         .s_axi_rready(s_axi_rready),
         .s_axi_rdata(s_axi_rdata),
         .s_axi_rresp(s_axi_rresp),
+        .engine_reset(core_reset_early),
         .status_ready(clear_done),
         .counter_values(counter_values),
         .enable(enable),
@@ -130,7 +132,7 @@ module dce #(
     wire head_ecn;
     wire head_cnp;
     wire head_rtt_valid;
-    wire [15:0] head_rtt;
+    wire [8:0] head_rtt_sample;
     wire pop;
 
     dce_ingress_queue #(
@@ -139,7 +141,8 @@ module dce #(
         .clock(clk_core),
         .reset(core_reset),
         .test_enable(scan_en),
-        .accept_enable(clear_done & enable & ~core_reset),
+        // the pin capture of the engine reset closes ready one cycle before the engine itself is reset
+        .accept_enable(clear_done & enable & ~core_reset_early & ~core_reset),
         .in_valid(ing_valid),
         .in_ready(ing_ready),
         .in_op(ing_op),
@@ -148,7 +151,8 @@ module dce #(
         .in_ecn(ing_ecn),
         .in_cnp(ing_cnp),
         .in_rtt_valid(ing_rtt_valid),
-        .in_rtt(ing_rtt),
+        // the smoothed RTT counts in 128 ns, so only the sample's upper nine bits are queued
+        .in_rtt_sample(ing_rtt[15:7]),
         .head_valid(head_valid),
         .head_new(head_new),
         .head_op(head_op),
@@ -157,7 +161,7 @@ module dce #(
         .head_ecn(head_ecn),
         .head_cnp(head_cnp),
         .head_rtt_valid(head_rtt_valid),
-        .head_rtt(head_rtt),
+        .head_rtt_sample(head_rtt_sample),
         .pop(pop)
     );
 
@@ -188,7 +192,7 @@ module dce #(
         .head_ecn(head_ecn),
         .head_cnp(head_cnp),
         .head_rtt_valid(head_rtt_valid),
-        .head_rtt_sample(head_rtt[15:7]),
+        .head_rtt_sample(head_rtt_sample),
         .pop(pop),
         .slot_start(slot_start),
         .slot_advance(slot_advance),

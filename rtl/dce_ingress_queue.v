@@ -13,7 +13,7 @@ module dce_ingress_queue #(
     input in_ecn,
     input in_cnp,
     input in_rtt_valid,
-    input [15:0] in_rtt,
+    input [8:0] in_rtt_sample,
     output head_valid,
     output head_new,
     output [1:0] head_op,
@@ -22,11 +22,11 @@ module dce_ingress_queue #(
     output head_ecn,
     output head_cnp,
     output head_rtt_valid,
-    output [15:0] head_rtt,
+    output [8:0] head_rtt_sample,
     input pop
 );
 
-    localparam ENTRY_WIDTH = 97;
+    localparam ENTRY_WIDTH = 90;
     localparam POINTER_WIDTH = (INGRESS_DEPTH > 16) ? 5 : (INGRESS_DEPTH > 8) ? 4 : 3;
     localparam COUNT_WIDTH = (INGRESS_DEPTH > 15) ? 5 : 4;
     localparam [POINTER_WIDTH-1:0] LAST = INGRESS_DEPTH[POINTER_WIDTH-1:0] - 1'b1;
@@ -89,7 +89,7 @@ module dce_ingress_queue #(
     end
 
     // entries
-    wire [ENTRY_WIDTH-1:0] in_entry = {in_op, in_qp, in_key, in_ecn, in_cnp, in_rtt_valid, in_rtt};
+    wire [ENTRY_WIDTH-1:0] in_entry = {in_op, in_qp, in_key, in_ecn, in_cnp, in_rtt_valid, in_rtt_sample};
     wire [ENTRY_WIDTH-1:0] entry_word [0:INGRESS_DEPTH-1];
 
     genvar index;
@@ -136,6 +136,6 @@ module dce_ingress_queue #(
     assign in_ready = ready;
     assign head_valid = occupied;
     assign head_new = fresh;
-    assign {head_op, head_qp, head_key, head_ecn, head_cnp, head_rtt_valid, head_rtt} = head;
+    assign {head_op, head_qp, head_key, head_ecn, head_cnp, head_rtt_valid, head_rtt_sample} = head;
 
 endmodule

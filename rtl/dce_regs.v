@@ -19,6 +19,7 @@ module dce_regs (
     input s_axi_rready,
     output [31:0] s_axi_rdata,
     output [1:0] s_axi_rresp,
+    input engine_reset,
     input status_ready,
     input [383:0] counter_values,
     output enable,
@@ -317,7 +318,7 @@ module dce_regs (
     end
 
     always @(posedge read_response_clock) begin
-        read_data <= ({32{read_registers}} & register_word) | ({32{read_counters}} & counter_word);
+        read_data <= ({32{read_registers}} & register_word) | ({32{read_counters & ~engine_reset}} & counter_word);
     end
 
     // outputs

@@ -3,9 +3,8 @@ module dce_reset (
     input clk_cfg,
     input rst_core_n,
     input rst_cfg_n,
-    // every reset is synchronous and its flip-flops shift like any other, so test mode needs no control here
-    input test_enable,
     output cfg_reset,
+    output core_reset_early,
     output core_reset
 );
 
@@ -26,6 +25,7 @@ module dce_reset (
     end
 
     assign cfg_reset = cfg_capture;
+    assign core_reset_early = core_capture;
     assign core_reset = core_stage;
 
 endmodule
