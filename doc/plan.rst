@@ -195,24 +195,27 @@ not yet written is forwarded at the stage that uses it.
      - the entry decided by the command one slot ahead, then the picked
        word
    * - Table capture (I+1 to I+2)
-     - tag, valid, generation, flow count of each way read
-     - match register of the command one slot ahead, then that of two slots
-       ahead, then the macro
+     - the whole record of each way read
+     - match register of the command one slot ahead for tag, valid,
+       generation, flow count, alpha and smoothed RTT, then the result
+       registers of the command and walker two slots ahead, then the macro
    * - Rate stage (I+3 to I+4)
-     - current and target rate, alpha, smoothed RTT, last decrease
+     - current and target rate, last decrease
      - result registers of the command and walker one slot ahead, then the
-       write registers of the command and walker two slots ahead, then the
-       captured data
+       captured record
 
-The rate stage is the loop that bounds the clock. The selects are decided at
-the match stage and registered, so the loop holds only an AND-OR multiplexer
-of five sources. The cut is computed as R' = max(``RATE_MIN``,
-ceil(R x (2048 - A') / 2048)), which equals the rule in the interface
-document and needs one product. The first cycle forms 2048 - A' and reduces
-the partial products of R x (2048 - A') to carry-save form, the second adds
-them, compares the sum with ``RATE_MIN`` x 2048 in parallel, and selects
-among the cut, the increase and the unchanged rate. A third rate stage would
-break back-to-back commands to one record.
+Alpha and the smoothed RTT depend only on the event and their own old
+values, so they are updated at the match stage and reach the command one
+slot behind through its capture. Only the current and target rate and the
+last decrease stay in the rate loop. The selects are decided at the match
+stage and registered, so the loop holds a multiplexer of three sources. The
+cut is computed as R' = max(``RATE_MIN``, ceil(R x (2048 - A') / 2048)),
+which equals the rule in the interface document. The first cycle forms the
+partial products of R with the two halves of A' and the increase target,
+and the second forms 2048 R + 2047 - R x A', compares it with
+``RATE_MIN`` x 2048 and selects among the cut, the increase and the
+unchanged rate. A third rate stage would break back-to-back commands to one
+record.
 
 A back-pointer entry is decided at the match stage, too late for the pick of
 the command one slot behind. The pick of a command X therefore applies the
