@@ -79,7 +79,8 @@ $(BUILD)/3_3_repair.odb $(BUILD)/3_3_repair.def: $(BUILD)/3_2_scan_stitch.odb fl
 	$(call run,$(LAYOUT) flow/repair.tcl,3_3_repair)
 	grep -E "^worst|^tns" $(BUILD)/3_3_repair.log
 
-# equivalence with the RTL: the synthesized netlist, and the placed one in functional mode
+# equivalence with the RTL: the synthesized netlist, and the placed one in functional mode,
+# where the scan controls are low and the scan outputs read 0 as the RTL ties them
 EQ_LIBS := $(SLOW_LIBS) $(MACRO_LIBS)
 eqcheck: $(BUILD)/1_synth.v
 	rm -rf $(BUILD)/eq_synth && mkdir -p $(BUILD)/eq_synth/in
@@ -92,10 +93,10 @@ eqcheck: $(BUILD)/1_synth.v
 
 eqcheck-placed: $(BUILD)/3_3_repair.odb
 	rm -rf $(BUILD)/eq_placed && mkdir -p $(BUILD)/eq_placed/in
-	$(REFERENCE) --remove-port scan_out -o $(BUILD)/eq_placed/in/ref.v $(RTL) > $(BUILD)/eq_placed/ref.log 2>&1
+	$(REFERENCE) -o $(BUILD)/eq_placed/in/ref.v $(RTL) > $(BUILD)/eq_placed/ref.log 2>&1
 	EQ_NETLIST=$(BUILD_DIR)/eq_placed/in/placed.v $(LAYOUT) flow/eq_netlist.tcl > $(BUILD)/eq_placed/netlist.log 2>&1
 	cp -r $(BUILD)/1_synth_stages $(BUILD)/eq_placed/in/stages
-	$(EQUIVALENCE_JOB) $(BUILD)/eq_placed/job.yaml placed.v "scan_en: 0" $(EQ_LIBS)
+	$(EQUIVALENCE_JOB) $(BUILD)/eq_placed/job.yaml placed.v "scan_en: 0, scan_mode: 0" $(EQ_LIBS)
 	cd $$(realpath $(BUILD)/eq_placed) && $(EQUIVALENCE) job.yaml > run.log 2>&1 || { tail -n 5 run.log; false; }
 	tail -n 1 $(BUILD)/eq_placed/run.log
 
