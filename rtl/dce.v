@@ -1,5 +1,5 @@
 module dce #(
-    parameter INGRESS_DEPTH = 16
+    parameter INGRESS_DEPTH = 20
 ) (
     input clk_core,
     input clk_cfg,
