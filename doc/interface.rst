@@ -380,7 +380,7 @@ A record update of the walker's visit in slot n is sent after the flow update
 of the command of slot n would be, in a cycle without a flow update, and
 within five cycles of it. Record updates keep the order of their visits.
 
-The queue holds ``INGRESS_DEPTH`` commands (16). ``ing_ready`` is low while
+The queue holds ``INGRESS_DEPTH`` commands (20). ``ing_ready`` is low while
 the queue is full, while ``ENABLE`` is 0, and while the engine is in reset or
 clearing its SRAMs. With a command offered in every cycle, the engine accepts
 exactly one command every two cycles (450 M commands/s).

@@ -310,7 +310,8 @@ Main sizes
    * - QPs
      - 4,096
    * - Queue
-     - ``INGRESS_DEPTH`` entries of 98 bits, 16 planned, 8 to 20 allowed
+     - ``INGRESS_DEPTH`` entries of 90 bits: 20, the allowed depth nearest
+       the planned cell count (16 planned, 8 to 20 allowed)
    * - Use-order state
      - 1,536 flip-flops
    * - Due bits
