@@ -289,7 +289,6 @@ package dce_model_pkg;
       int mark;
       int sample;
       qp = c.qp;
-      counter[EVENTS]++;
       reads = 0;
       if (last_setup_found_empty && last_setup_qp == qp) reads = 4'hf;
       else if (last_stale_cleared && last_stale_qp == qp) reads = 1 << last_stale_way;
@@ -335,7 +334,6 @@ package dce_model_pkg;
       int way;
       int r;
       qp = c.qp;
-      counter[SETUPS]++;
       reads = 4'hf;
       sent = 0;
       u = '0;
@@ -394,7 +392,6 @@ package dce_model_pkg;
       int qp;
       int r;
       qp = c.qp;
-      counter[TEARDOWNS]++;
       reads = 0;
       if (last_setup_found_empty && last_setup_qp == qp) reads = 4'hf;
       else if (last_stale_cleared && last_stale_qp == qp) reads = 1 << last_stale_way;
@@ -445,6 +442,16 @@ package dce_model_pkg;
       u.stale = 0;
     endfunction
 
+    // counted when the command is accepted
+    function void count_accepted(command_t c);
+      case (c.op)
+        OP_EVENT: counter[EVENTS]++;
+        OP_SETUP: counter[SETUPS]++;
+        OP_TEARDOWN: counter[TEARDOWNS]++;
+        default: counter[INVALID_OPS]++;
+      endcase
+    endfunction
+
     // one slot: tick, command, walker visit
     function void execute_slot(bit has_command, command_t c,
                                output bit flow_sent, output update_t flow,
@@ -467,7 +474,7 @@ package dce_model_pkg;
             do_setup(c, flow_sent, flow, reads);
           end
           OP_TEARDOWN: do_teardown(c, flow_sent, flow, reads);
-          default: counter[INVALID_OPS]++;
+          default: ;
         endcase
       end
       last_reads = reads;

@@ -534,6 +534,7 @@ module dce_tb;
     p.edge_accepted = cyc;
     p.expect_slot = offered_expect_slot;
     pending.push_back(p);
+    model.count_accepted(p.c);
     accepts_seen++;
     if (cyc == slot_zero) accepts_at_slot_zero++;
     if (measure_throughput) begin
@@ -715,8 +716,9 @@ module dce_tb;
         fail($sformatf("awready %b wready %b, expected %b", s_axi_awready, s_axi_wready, write_ready));
       if (s_axi_arready !== read_ready)
         fail($sformatf("arready %b, expected %b", s_axi_arready, read_ready));
-      take_write = write_ready && s_axi_awvalid === 1'b1 && s_axi_wvalid === 1'b1;
-      take_read = read_ready && s_axi_arvalid === 1'b1;
+      // transfers follow the actual handshake so that one late ready fails once
+      take_write = s_axi_awready === 1'b1 && s_axi_wready === 1'b1 && s_axi_awvalid === 1'b1 && s_axi_wvalid === 1'b1;
+      take_read = s_axi_arready === 1'b1 && s_axi_arvalid === 1'b1;
       edge_write_taken = take_write;
       edge_read_taken = take_read;
       edge_write_done = write_before && s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1;
@@ -757,8 +759,8 @@ module dce_tb;
       read_ready_next = 0;
     end else if (rst_cfg_n === 1'b1) begin
       cfg_sampled = 1;
-      write_ready_next = s_axi_awvalid === 1'b1 && s_axi_wvalid === 1'b1 && !write_ready && !write_before;
-      read_ready_next = s_axi_arvalid === 1'b1 && !read_ready && !read_before;
+      write_ready_next = s_axi_awvalid === 1'b1 && s_axi_wvalid === 1'b1 && s_axi_awready !== 1'b1 && !write_before;
+      read_ready_next = s_axi_arvalid === 1'b1 && s_axi_arready !== 1'b1 && !read_before;
     end
   endfunction
 
