@@ -1,0 +1,210 @@
+Destination congestion engine: design review
+============================================
+
+The plan was reviewed three times by reviewers who had no part in it and
+were given only the requirements and the plan. The first review (rows R1 to
+R10) read the first plan, the second (rows S1 to S5) read the same plan for
+the cases that it had missed, and the third (rows D1 to D7) read this
+project's plan and interface after the first two sets of fixes. Rows E1 to
+E3 were found while the plan was written. Each row gives the failing case,
+its severity, the fix and the testbench run or layout run that shows the
+fix. Runs named here are the ``+test=`` runs of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two setups of one new key in consecutive slots both miss and take two
+       ways. A teardown of a way's last flow followed by a setup to that set
+       sees a live way. An event behind the eviction of its record passes
+       its generation check on old data.
+     - serious
+     - Tag, valid, generation and flow count are decided at the match and
+       forwarded from the match registers of the commands ahead. Staleness
+       is decided on the forwarded generation.
+     - ``hazards``: setup burst to one key, last teardown then setup one and
+       two slots later, events behind an eviction
+   * - R2
+     - A setup of QP 20 followed one slot later by a command of QP 20 or 21
+       reads the back-pointer word before the setup's entry exists.
+     - serious
+     - Back-pointer writes merge the entries that the commands ahead
+       decided. A command one slot behind a setup of the same QP reads the
+       setup's set and takes the way at its match. Two slots behind, the
+       pick forwards the entry.
+     - ``hazards``: word neighbours one and two slots behind a setup
+   * - R3
+     - A destination in every fifth slot keeps the walker from its record,
+       so its rate is never raised.
+     - serious
+     - The walker is forwarded like a command and is blocked only in a slot
+       whose command reads its way. A command to a due record applies the
+       increase itself (see S4).
+     - ``walker``: one destination in every fifth slot
+   * - R4
+     - A setup in slot k-1 evicts the record that the walker reads in slot
+       k, and the walker's write puts the old record back.
+     - serious
+     - The walker forwards from the commands ahead like a command, and its
+       write follows theirs. A setup that writes a new record clears the
+       record's due bit, so the walker leaves the new tenant alone.
+     - ``walker``: walker and evicting setup in both orders
+   * - R5
+     - One lost slot in 10,000 misses 450 M/s, and so does timing from the
+       first accept to the last update.
+     - minor
+     - No rule stalls issue. The figure counts accepts over a window in
+       which the queue never empties.
+     - ``workload``, figure ``throughput_meps``
+   * - R6
+     - After the generation wraps, a silent QP's stale entry matches the new
+       tenant.
+     - serious
+     - The generation has 5 bits. A stale event clears its entry and sends
+       the stale rate with ``egr_stale``. The alias after 32 reuses is
+       stated in the interface.
+     - ``hazards``: stale event, stale teardown, 32-reuse alias
+   * - R7
+     - A second setup of a live QP adds a flow that no teardown removes.
+     - serious
+     - A setup of a QP whose entry is not empty is refused and counted.
+     - ``hazards``: duplicate setup, then teardowns
+   * - R8
+     - ``rst_core_n`` captured directly in ``clk_core`` leaves under 100 ps
+       after the 1.0 ns input delay.
+     - serious
+     - Both resets are captured in ``clk_cfg`` at the pin, and the engine
+       reset then crosses to ``clk_core`` over a full cycle.
+     - sign-off slack in ``func`` at SS, ``core_reset``
+   * - R9
+     - After a write, a register reset leaves the bank's clock gate closed,
+       so the bank keeps the written value. Counters behave alike under the
+       engine reset.
+     - minor
+     - Each domain's registered reset opens every clock gate in that
+       domain.
+     - ``cfg_reset``: defaults after writes; ``core_reset``: counters after
+       traffic
+   * - R10
+     - 100 flows at rate 24 give a share of 0, and the last teardown divides
+       by zero.
+     - minor
+     - The divisor is at least 1 and the share at least 1.
+     - ``limits``: many flows at a low rate, last teardown
+   * - S1
+     - Alpha rises only with the ECN mark, but a CNP usually comes with
+       ``ing_ecn`` at 0. 32 CNPs from alpha 0.5 lower alpha to 0.06 and the
+       cut to 3%.
+     - serious
+     - The mark is ``ing_ecn`` or ``ing_cnp``. A new record starts at alpha
+       1023. The cut uses the new alpha.
+     - ``recovery``: 32 CNPs from alpha 0.5, one a decrease window
+   * - S2
+     - A refused second setup of QP 5 followed by a teardown of QP 5 takes
+       the refused setup's set and way, so the real record keeps a phantom
+       flow. A setup one slot after a teardown of the same QP sees the old
+       entry and is refused.
+     - serious
+     - A command one slot behind a setup of the same QP reads that setup's
+       set only when the setup found the QP free. One slot behind a
+       teardown of the same QP, the entry is empty.
+     - ``hazards``: refused setup then teardown, teardown then setup
+   * - S3
+     - After the eviction of a record with live flows, the pacer applies the
+       new tenant's record updates to the old QPs, and a QP whose entry went
+       stale cannot tell.
+     - serious
+     - Updates carry ``egr_generation``, so the pacer ignores record
+       updates of another generation. A stale event sets ``egr_stale``, and
+       the interface states that the QP must be torn down and set up again.
+     - ``recovery``: new tenant visited, old QP stale
+   * - S4
+     - The walker's deferred list fills with quiet records when one way is
+       read in every slot, and then the walker loses increases or stops.
+     - serious
+     - The list is replaced by a due bit per record, set at each period
+       tick and cleared by a visit, by a command to the record or by a new
+       record. The first free way searched starts at set mod 4.
+     - ``walker``: one destination in every slot, twenty quiet ones
+   * - S5
+     - The 7-bit last-decrease stamp wraps, so a CNP 130 ticks after a cut
+       reads an age of 2 and is not cut.
+     - serious
+     - The code 127 stands for no recent cut, counts as outside the window
+       and in hyper increase, starts every new record, and is written by any
+       write that finds an age of 64 or more. The walker visits each record
+       once a period.
+     - ``recovery``: a cut, then a CNP more than 127 ticks later
+   * - D1
+     - A stale event on QP 5 followed in the next slot by a setup of QP 5
+       refuses the setup, and an event or teardown there reports the old
+       record.
+     - serious
+     - At its match, a command one slot behind an event of the same QP
+       takes the entry from that event's match register. The walker's
+       free-way rule states that the follower still reads the old way.
+     - ``hazards``: a setup right behind a stale event and a stale teardown
+   * - D2
+     - A restoring divider in three stages needs six 13-bit subtractions in
+       a row in each cycle, about twice the cycle at the slow corner.
+     - serious
+     - The back-pointer read moves to the issue edge, which frees a cycle
+       for a fourth divider stage, and the divider is radix 4 with the
+       divisor's multiples formed at the match stage.
+     - layout run ``place-1``: worst path in the divider, +42 ps
+   * - D3
+     - Multiply, subtract, minimum clamp and write-back select in the second
+       rate cycle make about 30 gate levels.
+     - serious
+     - One product forms the cut as 2048 R + 2047 - R x A', its partial
+       products are formed in the first cycle, and the clamp compares the
+       sum with the minimum in parallel. Alpha and RTT leave the loop.
+     - layout run ``place-1``
+   * - D4
+     - A command taken at the edge where the engine enters reset is lost,
+       and a counter read at that edge returns the old count.
+     - minor
+     - Ingress ready and the counter read path are closed from the reset's
+       pin capture, one cycle ahead of the engine.
+     - ``core_reset``
+   * - D5
+     - With ``ENABLE`` at 0 through the end of the clear, the slot count of
+       the plan and of the interface differ.
+     - minor
+     - Slot 0 is fixed from the end of the clear, whatever ``ENABLE`` is.
+     - ``cfg_reset``: ENABLE low stops acceptance only
+   * - D6
+     - The stated bound on age exactness ignores the walker's 1,023 slots
+       per pass.
+     - minor
+     - The interface states the bound with the pass included.
+     - stated limit, not tested
+   * - D7
+     - At exactly 900 MHz one command a slot is 450.00 M/s, with no margin.
+     - minor
+     - None beyond R5. The clock is 1.111 ns, which gives 450.05.
+     - ``workload``
+   * - E1
+     - With a capture register after the back-pointer read, the plan's stage
+       list gives 14 cycles, not the 13 that it states.
+     - minor
+     - The back-pointer data feeds the table address in its own cycle.
+     - ``latency``, figure ``latency_cycles``
+   * - E2
+     - A command that issues one cycle after its acceptance is delayed one
+       cycle at egress and can take the cycle that a walker update needs.
+     - minor
+     - Walker updates wait in a two-entry buffer for a free cycle.
+     - ``walker``, ``workload``
+   * - E3
+     - The AXI ready outputs, driven from the valid inputs, leave 190 ps
+       between the 1.0 ns budgets.
+     - minor
+     - Every ready and valid output of the slave is a flip-flop.
+     - ``registers``
