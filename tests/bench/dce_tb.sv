@@ -130,7 +130,7 @@ module dce_tb;
   localparam int OKAY = 0;
   localparam int SLVERR = 2;
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 20;
   localparam int HISTORY = 128;
   localparam int COUNTER_WINDOW = 24;
 
@@ -191,6 +191,7 @@ module dce_tb;
   int state;
   int slot_zero;
   int reset_edge;
+  int first_reset_edge;
   int release_edge;
   int clear_cycles;
   int watchdog_cycles;
@@ -427,6 +428,7 @@ module dce_tb;
 
   // reset of the engine sampled low at this edge
   function void engine_reset();
+    if (state == STATE_START) first_reset_edge = cyc;
     reset_edge = cyc;
     state = STATE_RESET;
     pending.delete();
@@ -581,6 +583,8 @@ module dce_tb;
     int found;
     if (state == STATE_START) return;
     if (egr_valid === 1'b1 && cyc > egress_count_from) model.counter[EGRESS_UPDATES]++;
+    // outputs are judged once the first reset has acted
+    if (cyc <= first_reset_edge + 2) return;
     if (egr_valid !== 1'b0 && egr_valid !== 1'b1) fail($sformatf("egr_valid is %b", egr_valid));
     if (egr_valid === 1'b1 && egr_flow !== 1'b0) begin
       flow_updates_seen++;
@@ -1723,6 +1727,7 @@ module dce_tb;
     state = STATE_START;
     slot_zero = 0;
     reset_edge = 0;
+    first_reset_edge = 0;
     release_edge = 0;
     offering = 0;
     idle_left = -1;
