@@ -1,5 +1,7 @@
 include tools/tools.mk
 
+PYTHON_EXE ?= python3
+
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -7,17 +9,21 @@ BUILD := build/flow
 STACK := $(BUILD)/stack
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# slow corner in every threshold flavour, macros last
+# corners in every threshold flavour, macros last
 VTS := LVT RVT SLVT
-SLOW_LIBS := $(foreach vt,$(VTS),\
-    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
-    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+corner_libs = $(foreach vt,$(VTS),\
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS := $(call corner_libs,SS)
+SS_LIBS := $(SLOW_LIBS)
+FF_LIBS := $(call corner_libs,FF)
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # cells kept out: the kit's crowded sizes, flops without a scan twin, latches; synthesis also
 # leaves out scan flops, which the scan swap puts in, and clock gates, which the RTL instantiates
@@ -27,18 +33,36 @@ DONT_USE := $(PLACE_DONT_USE) SDF*
 SDC_FUNC := constraints/dce_func.sdc
 export STACK_DIR := $(abspath $(STACK))
 export BUILD_DIR := $(abspath $(BUILD))
-export SDC_FUNC SLOW_LIBS MACRO_LIBS CELL_LEFS MACRO_LEFS PLACE_DONT_USE DONT_USE
+export PLATFORM_DIR SDC_FUNC SLOW_LIBS SS_LIBS FF_LIBS MACRO_LIBS CELL_LEFS MACRO_LEFS PLACE_DONT_USE DONT_USE
 
 # a stage's log stays in the build folder, and its tail shows when it fails
 run = $(1) > $(BUILD)/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(2).log; false; }
 
-.PHONY: flow stack check-stack check-stack-case synth floorplan place eqcheck eqcheck-placed \
-        check-floorplan check-floorplan-case signoff-early picture clean-flow
+# Each stage depends on a stamp that holds the hash of its inputs' content, its settings and the
+# stamp of the stage before. The stamp is rewritten only when the hash changes, so new dates alone
+# redo nothing, and a changed input redoes its stage and every later one.
+STAMPS := $(BUILD)/stamps
+stamp = @mkdir -p $(STAMPS); { echo '$(strip $(2))'; cat $(1); } | sha256sum > $@.new; \
+    if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# the summary line of a stage goes into the run record
+summary = grep "^summary" $(BUILD)/$(1).log | sed "s/^summary/$$(date +%F\ %T)/" >> $(BUILD)/run_summary.txt || true
+
+.PHONY: all flow layout gds pictures stack check-stack check-stack-case synth floorplan place cts \
+        route eqcheck eqcheck-placed check-floorplan check-floorplan-case signoff signoff-early \
+        picture clean-flow FORCE
+all: gds pictures
 flow: $(BUILD)/3_3_repair.def
+layout: $(BUILD)/6_final.def
+gds: $(BUILD)/6_final.gds
+pictures: $(BUILD)/placed.png $(BUILD)/cts.png $(BUILD)/routed.png
+FORCE:
 
 # seven-metal stack
 stack: $(STACK)/tech_7m.lef
-$(STACK)/tech_7m.lef: scripts/derive_stack.tcl
+$(STAMPS)/stack: FORCE
+	$(call stamp,scripts/derive_stack.tcl $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef,$(PLATFORM_DIR))
+$(STACK)/tech_7m.lef: $(STAMPS)/stack
 	tclsh scripts/derive_stack.tcl $(PLATFORM_DIR) $(STACK)
 
 check-stack: $(STACK)/tech_7m.lef
@@ -52,32 +76,47 @@ check-stack-case: $(STACK)/tech_7m.lef
 
 # synthesis
 synth: $(BUILD)/1_synth.v
-$(BUILD)/1_synth.v: $(RTL) $(SDC_FUNC) tools/synth.tcl design.json
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL) $(SDC_FUNC) tools/synth.tcl design.json,$(SYNTHESIZE) $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE))
+$(BUILD)/1_synth.v: $(STAMPS)/synth
 	mkdir -p $(BUILD)
 	$(call run,$(SYNTHESIZE) $(BUILD) $(SDC_FUNC) $(RTL),1_synth)
 	grep -E "FLOW-040|^cells|^registers|^area|^worst" $(BUILD)/1_synth.log
 
-# floorplan, scan swap, taps and grid
-LOAD := flow/load.tcl flow/checks.tcl $(STACK)/tech_7m.lef
-floorplan: $(BUILD)/2_3_power.odb
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(LOAD)
-	$(call run,$(LAYOUT) flow/floorplan.tcl,2_1_floorplan)
-	grep "^outline" $(BUILD)/2_1_floorplan.log
-$(BUILD)/2_2_scan_swap.odb: $(BUILD)/2_1_floorplan.odb flow/scan_swap.tcl $(LOAD)
-	$(call run,$(LAYOUT) flow/scan_swap.tcl,2_2_scan_swap)
-$(BUILD)/2_3_power.odb: $(BUILD)/2_2_scan_swap.odb flow/power.tcl $(LOAD)
-	$(call run,$(LAYOUT) flow/power.tcl,2_3_power)
+# layout stages: NAME, script, stage before, its output
+LOAD := flow/load.tcl flow/checks.tcl $(SDC_FUNC) $(STAMPS)/stack
+LAYOUT_SETTINGS := $(LAYOUT) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS) $(CELL_LEFS) $(MACRO_LEFS) $(PLACE_DONT_USE)
+define stage
+$$(STAMPS)/$(1): $$(STAMPS)/$(3) FORCE
+	$$(call stamp,$$(STAMPS)/$(3) $(2) $$(LOAD),$$(LAYOUT_SETTINGS))
+$$(BUILD)/$(1).odb $$(BUILD)/$(1).def &: $$(STAMPS)/$(1) $(4) $$(STACK)/tech_7m.lef
+	$$(call run,$$(LAYOUT) $(2),$(1))
+	grep -E "^(outline|scan chain|corner|summary)" $$(BUILD)/$(1).log || true
+	$$(call summary,$(1))
+endef
+$(eval $(call stage,2_1_floorplan,flow/floorplan.tcl,synth,$(BUILD)/1_synth.v))
+$(eval $(call stage,2_2_scan_swap,flow/scan_swap.tcl,2_1_floorplan,$(BUILD)/2_1_floorplan.odb))
+$(eval $(call stage,2_3_power,flow/power.tcl,2_2_scan_swap,$(BUILD)/2_2_scan_swap.odb))
+$(eval $(call stage,3_1_place,flow/place.tcl,2_3_power,$(BUILD)/2_3_power.odb))
+$(eval $(call stage,3_2_scan_stitch,flow/scan_stitch.tcl,3_1_place,$(BUILD)/3_1_place.odb))
+$(eval $(call stage,3_3_repair,flow/repair.tcl,3_2_scan_stitch,$(BUILD)/3_2_scan_stitch.odb))
+$(eval $(call stage,4_1_cts,flow/cts.tcl,3_3_repair,$(BUILD)/3_3_repair.odb))
+$(eval $(call stage,5_1_grt,flow/grt.tcl,4_1_cts,$(BUILD)/4_1_cts.odb))
+$(eval $(call stage,5_2_route,flow/drt.tcl,5_1_grt,$(BUILD)/5_1_grt.odb))
+$(eval $(call stage,6_final,flow/fill.tcl,5_2_route,$(BUILD)/5_2_route.odb))
 
-# global placement, scan stitching, repair
+floorplan: $(BUILD)/2_3_power.odb
 place: $(BUILD)/3_3_repair.def
-$(BUILD)/3_1_place.odb: $(BUILD)/2_3_power.odb flow/place.tcl $(LOAD)
-	$(call run,$(LAYOUT) flow/place.tcl,3_1_place)
-$(BUILD)/3_2_scan_stitch.odb: $(BUILD)/3_1_place.odb flow/scan_stitch.tcl $(LOAD)
-	$(call run,$(LAYOUT) flow/scan_stitch.tcl,3_2_scan_stitch)
-	grep "^scan chain" $(BUILD)/3_2_scan_stitch.log
-$(BUILD)/3_3_repair.odb $(BUILD)/3_3_repair.def: $(BUILD)/3_2_scan_stitch.odb flow/repair.tcl $(LOAD)
-	$(call run,$(LAYOUT) flow/repair.tcl,3_3_repair)
-	grep -E "^worst|^tns" $(BUILD)/3_3_repair.log
+cts: $(BUILD)/4_1_cts.def
+route: $(BUILD)/5_2_route.def
+
+# GDS: the final DEF streamed with the kit's cell layouts, nothing above M7
+$(STAMPS)/gds: $(STAMPS)/6_final FORCE
+	$(call stamp,$(STAMPS)/6_final scripts/stream_gds.py,$(CELL_GDS) $(CELL_LEFS) $(MACRO_LEFS))
+$(BUILD)/6_final.gds: $(STAMPS)/gds $(BUILD)/6_final.def
+	$(call run,$(PYTHON_EXE) scripts/stream_gds.py $(BUILD)/6_final.def $(STACK)/tech_7m.lef \
+	    "$(CELL_LEFS) $(MACRO_LEFS)" "$(CELL_GDS)" $(PLATFORM_DIR)/KLayout/asap7.lyt $@,6_gds)
+	grep -E "^gds" $(BUILD)/6_gds.log
 
 # equivalence with the RTL: the synthesized netlist, and the placed one in functional mode,
 # where the scan controls are low and the scan outputs read 0 as the RTL ties them
@@ -114,11 +153,25 @@ check-floorplan-case: $(BUILD)/3_3_repair.def
 signoff-early: $(BUILD)/3_3_repair.def
 	signoff run signoff/dce.toml --early $(BUILD)/3_3_repair.def
 
-# layout picture
-picture: $(BUILD)/placed.png
-$(BUILD)/placed.png: $(BUILD)/3_3_repair.def scripts/picture.tcl
-	PICTURE_DEF=$(BUILD)/3_3_repair.def PICTURE_PNG=$(BUILD_DIR)/placed.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_splash -exit scripts/picture.tcl > $(BUILD)/picture.log 2>&1
+# layout pictures after placement, the tree and routing
+define picture
+$$(STAMPS)/$(1)_png: $$(STAMPS)/$(2) FORCE
+	$$(call stamp,$$(STAMPS)/$(2) scripts/picture.tcl,$(1))
+$$(BUILD)/$(1).png: $$(STAMPS)/$(1)_png $$(BUILD)/$(2).def
+	PICTURE_DEF=$$(BUILD)/$(2).def PICTURE_PNG=$$(BUILD_DIR)/$(1).png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit scripts/picture.tcl > $$(BUILD)/picture_$(1).log 2>&1
+endef
+$(eval $(call picture,placed,3_3_repair))
+$(eval $(call picture,cts,4_1_cts))
+$(eval $(call picture,routed,6_final))
+picture: pictures
+
+# the full sign-off on the final layout, then the project's own checks where they exist
+signoff: gds
+	status=0; signoff run signoff/dce.toml || status=$$?; \
+	if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks || status=1; fi; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)
+include scripts/own/own.mk

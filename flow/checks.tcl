@@ -77,3 +77,20 @@ proc check_supplies {} {
     check_power_grid -net VDD
     check_power_grid -net VSS
 }
+
+# worst setup and hold slack at each corner, then one summary line for the run record
+proc report_corners {stage corners {extra ""}} {
+    foreach corner $corners {
+        puts [format "corner %s: setup %.1f hold %.1f" $corner \
+            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL BLOCK} && ![$master isBlock]} continue
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    puts [string trimright [format "summary %s: wns %.1f tns %.1f hold %.1f area %.1f %s" $stage \
+        [expr {min(0.0, [worst_slack -max])}] [total_negative_slack -max] [worst_slack -min] $area $extra]]
+}

@@ -74,7 +74,9 @@ if {$spare < 16.0} {
 proc on_step {x} { expr {ceil($x / $::step - 1e-9) * $::step} }
 set x [on_step $core_x0]
 set y0 $core_y0
-set y1 [expr {$core_y0 + $bank_height}]
+# a gap between the stacked banks, because pins at the top of the lower bank lose their way in otherwise
+set stack_gap 2.16
+set y1 [expr {$core_y0 + $bank_height + $stack_gap}]
 place_macro -macro_name [lindex $banks 0] -location [list $x $y0] -orientation MY
 place_macro -macro_name [lindex $banks 1] -location [list $x $y1] -orientation MY
 set x [on_step [expr {$x + $macro_width + $channel}]]

@@ -6,8 +6,18 @@ foreach lef $::env(CELL_LEFS) {
 foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty $lib
+# the slow corner alone, or each corner named in corners with its own libraries
+if {[info exists corners]} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib [concat $::env(SS_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
 }
 set_dont_use $::env(PLACE_DONT_USE)
 set build $::env(BUILD_DIR)

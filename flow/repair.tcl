@@ -17,8 +17,7 @@ check_placement
 check_macros
 check_supplies
 check_endpoints
-report_worst_slack -max -digits 1
-report_tns -digits 1
+report_corners 3_3_repair {}
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $build/3_3_repair_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/3_3_repair_electrical.rpt
 save_stage 3_3_repair

@@ -1,0 +1,103 @@
+set corners {SS FF}
+source flow/load.tcl
+load_stage 3_3_repair
+source $::env(STACK_DIR)/fastroute.tcl
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# the platform's clock wire estimate is M1-like, while the tree is routed on M4 and up
+set_wire_rc -clock -layer M5
+
+# sram clock pins come off before the tree, because the tree builder would give the
+# macros a tree of their own that arrives well before the registers
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    lappend macro_clocks $inst [[$pin getNet] getName]
+    $pin disconnect
+}
+
+# clock trees for clk_core and clk_cfg
+set tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $tree_cells -root_buf BUFx16f_ASAP7_75t_L \
+    -max_skew 30 -max_slew 50 -sink_clustering_size 20 -sink_clustering_max_diameter 40
+
+# the net that a tree net started from, through tree buffers; empty behind a clock gate
+proc tree_root {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return [$net getName] }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# leaf nets of the trees: buffered from a clock port, with scan flops or clock gates on them
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[string match {[SI][DC][FG]*} [[[$iterm getInst] getMaster] getName]]} { incr registers }
+    }
+    if {!$registers} continue
+    set root [tree_root $net]
+    if {$root ne ""} { lappend leaves $net $root [centre [[$inst findITerm Y] getBBox]] }
+}
+
+# each sram clock pin goes on the nearest leaf of the tree that its clock fed, one to a leaf
+set taken {}
+foreach {inst source} $macro_clocks {
+    set pin [$inst findITerm clk]
+    lassign [centre [$pin getBBox]] px py
+    set best ""
+    set best_distance Inf
+    foreach {net root place} $leaves {
+        if {$root ne $source || $net in $taken} continue
+        lassign $place x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "no leaf of the $source tree for [$inst getName]" }
+    $pin connect $best
+    lappend taken $best
+    puts [format "sram clock: %s on %s, %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# port budgets follow the tree from here on
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# setup at the slow corner, hold at the slow and the fast one
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+
+check_macros
+check_supplies
+check_endpoints
+report_clock_skew -digits 1
+report_corners 4_1_cts $corners
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $build/4_1_cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $build/4_1_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/4_1_cts_electrical.rpt
+save_stage 4_1_cts

@@ -1,0 +1,37 @@
+set corners {SS FF}
+set ::clock_tree_built 1
+source flow/load.tcl
+load_stage 4_1_cts
+source $::env(STACK_DIR)/fastroute.tcl
+
+global_route -congestion_iterations 100 -congestion_report_file $build/5_1_grt_congestion.rpt -verbose
+
+# repair on global-route parasitics, then route the changed nets again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+detailed_placement
+utl::redirectStringBegin
+global_route -end_incremental -congestion_report_file $build/5_1_grt_congestion_final.rpt
+set log [utl::redirectStringEnd]
+puts -nonewline $log
+
+# overflow that the last route left, over the capacity less the layer adjustment
+set overflow unknown
+foreach pattern {{left an overflow of (\d+)} {exceed the adjusted capacity by (\d+) tracks} {Total\s+\d+\s+\d+\s+\S+\s+\d+ / \d+ / (\d+)}} {
+    foreach {match count} [regexp -all -inline $pattern $log] { set overflow $count }
+}
+estimate_parasitics -global_routing
+check_placement
+
+check_macros
+check_supplies
+check_endpoints
+report_clock_skew -digits 1
+report_corners 5_1_grt $corners "overflow $overflow"
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $build/5_1_grt_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $build/5_1_grt_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/5_1_grt_electrical.rpt
+save_stage 5_1_grt
