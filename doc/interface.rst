@@ -528,16 +528,18 @@ AXI4-Lite slave
 Every ready and valid output of the slave is a flip-flop output, because
 the 1.0 ns budgets on both sides leave no time for a path from pin to pin. A
 write is taken when ``awvalid`` and ``wvalid`` have both been high for a cycle
-and no write response is waiting. ``awready`` and ``wready`` are then high
+outside the register reset and no write response is waiting. ``awready`` and ``wready`` are then high
 together for one cycle, and ``bvalid`` follows in the next cycle and stays
 high until ``bready``. A read is taken when ``arvalid`` has been high for a
-cycle and no read response is waiting. ``arready`` is then high for one cycle,
+cycle outside the register reset and no read response is waiting. ``arready`` is then high for one cycle,
 and ``rvalid`` with the data follows in the next cycle and stays high until
 ``rready``. A register read during a write to it in the same cycle returns
 the old value. The ready and valid outputs are low from the first
 ``clk_cfg`` edge at which ``rst_cfg_n`` is sampled low until the first edge
 at which it is sampled high again, so a response that is waiting when the
-reset arrives is dropped.
+reset arrives is dropped. A cycle outside the reset starts at or after that
+edge, so a transfer offered during the reset is taken at the earliest in
+the second cycle after it.
 
 Resets
 ------

@@ -44,8 +44,9 @@ for run in "${runs[@]}"; do
   # shellcheck disable=SC2086
   timeout 600 "$build/obj/$top" $run "+period_ns=$period" > "$log" 2>&1
   status=$?
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  last=$(tail -n 1 "$log")
+  seconds=$(python3 -c "import sys; print(float(sys.argv[2]) - float(sys.argv[1]))" "$start" "$(date +%s.%N)")
+  # verilator prints its own report after the bench's last line
+  last=$(grep -vE '^- (Verilator|S i m|.*: Verilog )' "$log" | grep -v '^FIGURE ' | sed '/^[[:space:]]*$/d' | tail -n 1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -qE "BENCH FAIL|%Error|Assertion failed" "$log"; then
     printf "PASS  %-28s %6.1f s\n" "$name" "$seconds"
   else
@@ -54,5 +55,5 @@ for run in "${runs[@]}"; do
   fi
   grep "^FIGURE" "$log" | sed 's/^/      /'
 done
-printf "%d runs, %d failed, %.1f s of run time\n" "${#runs[@]}" "$failed" "$(echo "$(date +%s.%N) - $total_start" | bc)"
+printf "%d runs, %d failed, %.1f s of run time\n" "${#runs[@]}" "$failed" "$(python3 -c "import sys; print(float(sys.argv[2]) - float(sys.argv[1]))" "$total_start" "$(date +%s.%N)")"
 [ $failed -eq 0 ]

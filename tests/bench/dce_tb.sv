@@ -762,9 +762,10 @@ module dce_tb;
       write_ready_next = 0;
       read_ready_next = 0;
     end else if (rst_cfg_n === 1'b1) begin
+      // valids count from the first cycle after the edge that ends the register reset
+      write_ready_next = cfg_sampled == 1 && s_axi_awvalid === 1'b1 && s_axi_wvalid === 1'b1 && s_axi_awready !== 1'b1 && !write_before;
+      read_ready_next = cfg_sampled == 1 && s_axi_arvalid === 1'b1 && s_axi_arready !== 1'b1 && !read_before;
       cfg_sampled = 1;
-      write_ready_next = s_axi_awvalid === 1'b1 && s_axi_wvalid === 1'b1 && s_axi_awready !== 1'b1 && !write_before;
-      read_ready_next = s_axi_arvalid === 1'b1 && s_axi_arready !== 1'b1 && !read_before;
     end
   endfunction
 
