@@ -76,6 +76,9 @@ module dce_walker (
         for (group = 0; group < 32; group = group + 1) begin : due_group
             wire command_here = clear_command & (clear_command_record[9:5] == group);
             wire walker_here = clear_walker & (clear_walker_record[9:5] == group);
+            // the record index is undefined in a slot without a clear, so it only decodes under its enable
+            wire [31:0] command_mask = command_here ? (32'd1 << clear_command_record[4:0]) : 32'd0;
+            wire [31:0] walker_mask = walker_here ? (32'd1 << clear_walker_record[4:0]) : 32'd0;
             wire group_clock;
             reg [31:0] bits;
 
@@ -92,7 +95,7 @@ module dce_walker (
                 else if (set_all)
                     bits <= 32'hffffffff;
                 else
-                    bits <= bits & ~({31'd0, command_here} << clear_command_record[4:0]) & ~({31'd0, walker_here} << clear_walker_record[4:0]);
+                    bits <= bits & ~command_mask & ~walker_mask;
             end
 
             assign due[32 * group + 31 : 32 * group] = bits;
