@@ -79,8 +79,11 @@ module dce_table (
     reg [11:0] command_qp_q;
     reg [7:0] command_hash_set_q;
 
-    wire issue_setup = issue_valid & (issue_op == OP_SETUP);
-    wire issue_lookup = issue_valid & ((issue_op == OP_EVENT) | (issue_op == OP_TEARDOWN));
+    // the command stays in the issue register for both cycles of its slot, but the picked entry is
+    // read data only in the first, so the ways are read in that cycle alone
+    wire issue_first = issue_valid & slot_token[0];
+    wire issue_setup = issue_first & (issue_op == OP_SETUP);
+    wire issue_lookup = issue_first & ((issue_op == OP_EVENT) | (issue_op == OP_TEARDOWN));
     wire previous_same_qp = command_valid_q & (command_op_q != 2'd3) & (command_qp_q == issue_qp);
     wire previous_setup = previous_same_qp & (command_op_q == OP_SETUP);
     wire previous_teardown = previous_same_qp & (command_op_q == OP_TEARDOWN);
