@@ -31,9 +31,10 @@ PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* 
 DONT_USE := $(PLACE_DONT_USE) SDF*
 
 SDC_FUNC := constraints/dce_func.sdc
+SDC_SHIFT := constraints/dce_shift.sdc
 export STACK_DIR := $(abspath $(STACK))
 export BUILD_DIR := $(abspath $(BUILD))
-export PLATFORM_DIR SDC_FUNC SLOW_LIBS SS_LIBS FF_LIBS MACRO_LIBS CELL_LEFS MACRO_LEFS PLACE_DONT_USE DONT_USE
+export PLATFORM_DIR SDC_FUNC SDC_SHIFT SLOW_LIBS SS_LIBS FF_LIBS MACRO_LIBS CELL_LEFS MACRO_LEFS PLACE_DONT_USE DONT_USE
 
 # a stage's log stays in the build folder, and its tail shows when it fails
 run = $(1) > $(BUILD)/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(2).log; false; }
@@ -77,17 +78,17 @@ check-stack-case: $(STACK)/tech_7m.lef
 # synthesis
 synth: $(BUILD)/1_synth.v
 $(STAMPS)/synth: FORCE
-	$(call stamp,$(RTL) $(SDC_FUNC) tools/synth.tcl design.json,$(SYNTHESIZE) $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE))
+	$(call stamp,$(RTL) $(SDC_FUNC) tools/synth.tcl,$(SYNTHESIZE) $(RTL) $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE))
 $(BUILD)/1_synth.v: $(STAMPS)/synth
 	mkdir -p $(BUILD)
 	$(call run,$(SYNTHESIZE) $(BUILD) $(SDC_FUNC) $(RTL),1_synth)
 	grep -E "FLOW-040|^cells|^registers|^area|^worst" $(BUILD)/1_synth.log
 
 # layout stages: NAME, script, stage before, its output
-LOAD := flow/load.tcl flow/checks.tcl $(SDC_FUNC) $(STAMPS)/stack
+LOAD := flow/load.tcl flow/checks.tcl $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT) $(STAMPS)/stack
 LAYOUT_SETTINGS := $(LAYOUT) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS) $(CELL_LEFS) $(MACRO_LEFS) $(PLACE_DONT_USE)
 define stage
-$$(STAMPS)/$(1): $$(STAMPS)/$(3) FORCE
+$$(STAMPS)/$(1): $$(STAMPS)/$(3) $$(STAMPS)/stack FORCE
 	$$(call stamp,$$(STAMPS)/$(3) $(2) $$(LOAD),$$(LAYOUT_SETTINGS))
 $$(BUILD)/$(1).odb $$(BUILD)/$(1).def &: $$(STAMPS)/$(1) $(4) $$(STACK)/tech_7m.lef
 	$$(call run,$$(LAYOUT) $(2),$(1))

@@ -89,6 +89,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
+repair_shift_hold 10
 detailed_placement
 check_placement
 

@@ -7,6 +7,7 @@ source $::env(STACK_DIR)/fastroute.tcl
 # signals on M2 to M7 only: the stack has nothing above
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
     -output_drc $build/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1
+run_hook after_route
 
 set channel [open $build/5_2_route_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $channel]]

@@ -15,8 +15,10 @@ check_supplies
 save_stage 6_final
 write_verilog $build/6_final.v
 
-# timing on extracted wires, each corner on its own parasitics
+# timing on extracted wires; the kit has one set of rules for every corner
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
 report_clock_skew -digits 1
 report_corners 6_final $corners
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $build/6_final_paths.rpt

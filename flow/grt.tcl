@@ -12,6 +12,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
+repair_shift_hold 10
 detailed_placement
 utl::redirectStringBegin
 global_route -end_incremental -congestion_report_file $build/5_1_grt_congestion_final.rpt

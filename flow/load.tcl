@@ -24,13 +24,28 @@ set build $::env(BUILD_DIR)
 
 source flow/checks.tcl
 
+# steps that the layout tool has beyond these scripts, called where they are defined
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+proc run_hook {name} {
+    if {[info procs hook_$name] ne ""} { hook_$name }
+}
+
 proc load_stage {name} {
     read_db $::build/$name.odb
     read_constraints $::env(SDC_FUNC)
     source $::env(STACK_DIR)/setRC.tcl
+    run_hook after_load
 }
 
 proc save_stage {name} {
     write_db $::build/$name.odb
     write_def $::build/$name.def
+}
+
+# hold in shift mode, where the scan inputs reach the first flop of each chain; the functional
+# mode holds those paths still, so its own repair never sees them
+proc repair_shift_hold {margin} {
+    read_constraints $::env(SDC_SHIFT)
+    repair_timing -hold -hold_margin $margin
+    read_constraints $::env(SDC_FUNC)
 }
