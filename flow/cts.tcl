@@ -57,15 +57,16 @@ foreach inst [$block getInsts] {
     if {$root ne ""} { lappend leaves $net $root [centre [[$inst findITerm Y] getBBox]] }
 }
 
-# each sram clock pin goes on the nearest leaf of the tree that its clock fed, one to a leaf
-set taken {}
+# each sram clock pin gets a buffer of its own at its pin, on the input of the nearest leaf
+# buffer of its tree, so that it arrives with the registers and no register leaf carries it
+set count 0
 foreach {inst source} $macro_clocks {
     set pin [$inst findITerm clk]
     lassign [centre [$pin getBBox]] px py
     set best ""
     set best_distance Inf
     foreach {net root place} $leaves {
-        if {$root ne $source || $net in $taken} continue
+        if {$root ne $source} continue
         lassign $place x y
         set distance [expr {abs($x - $px) + abs($y - $py)}]
         if {$distance < $best_distance} {
@@ -74,10 +75,24 @@ foreach {inst source} $macro_clocks {
         }
     }
     if {$best eq ""} { error "no leaf of the $source tree for [$inst getName]" }
-    $pin connect $best
-    lappend taken $best
-    puts [format "sram clock: %s on %s, %.1f um away" [$inst getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
+    }
+    set buffer [odb::dbInst_create $block [$leaf getMaster] sram_clock_buffer_$count]
+    set net [odb::dbNet_create $block sram_clock_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    set box [$inst getBBox]
+    set x [expr {$px - [$box xMin] < [$box xMax] - $px ? [$box xMin] - 2 * $dbu : [$box xMax] + 2 * $dbu}]
+    $buffer setLocation $x [expr {min($py, [[$block getCoreArea] yMax] - $dbu)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "sram clock: %s from %s, %.1f um away" [$inst getName] [$leaf getName] [expr {$best_distance / double($dbu)}]]
+    incr count
 }
+global_connect
+detailed_placement
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1

@@ -21,7 +21,8 @@ sdc = ["constraints/dce_shift.sdc"]
 
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/3_3_repair.def"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -35,3 +36,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the flow"
+
+# inputs that the interface defines and the engine does not use
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+         "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]",
+         "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+         "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+         "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+         "s_axi_wstrb[2]", "s_axi_wstrb[3]",
+         "ing_rtt[0]", "ing_rtt[1]", "ing_rtt[2]", "ing_rtt[3]", "ing_rtt[4]", "ing_rtt[5]", "ing_rtt[6]"]
+reason = "registers are word aligned and 16 bits wide, and the smoothed RTT keeps the upper nine bits of a sample"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR and never EXOKAY, so the low response bit stays 0"
