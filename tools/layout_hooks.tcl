@@ -12,3 +12,10 @@ proc hook_after_route {} {
         -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
     detailed_route -check_only -output_drc $::build/5_2_route_drc.rpt
 }
+
+# edges over the adjusted capacity that have no free track left, from the log of a global route
+proc hook_short_edges {log overflow} {
+    if {[regexp {exceed the adjusted capacity by \d+ tracks; all have free tracks} $log]} { return 0 }
+    if {$overflow == 0 && ![regexp {exceed the adjusted capacity} $log]} { return 0 }
+    return $overflow
+}
