@@ -37,7 +37,6 @@ export BUILD_DIR := $(abspath $(BUILD))
 export PLATFORM_DIR SDC_FUNC SDC_SHIFT SLOW_LIBS SS_LIBS FF_LIBS MACRO_LIBS CELL_LEFS MACRO_LEFS PLACE_DONT_USE DONT_USE
 
 # a stage's log stays in the build folder, and its tail shows when it fails
-run = $(1) > $(BUILD)/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(2).log; false; }
 
 # Each stage depends on a stamp that holds the hash of its inputs' content, its settings and the
 # stamp of the stage before. The stamp is rewritten only when the hash changes, so new dates alone
@@ -46,9 +45,13 @@ STAMPS := $(BUILD)/stamps
 stamp = @mkdir -p $(STAMPS); { echo '$(strip $(2))'; cat $(1); } | sha256sum > $@.new; \
     if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# the summary line of a stage goes into the run record
+# the summary line of a stage goes into the run record, also when the stage stops
 summary = grep "^summary" $(BUILD)/$(1).log | sed "s/^summary/$$(date +%F\ %T)/" >> $(BUILD)/run_summary.txt || true
 
+# a stage's log stays in the build folder, and its tail shows when it fails
+run = $(1) > $(BUILD)/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(2).log; $(call summary,$(2)); false; }
+
+.DELETE_ON_ERROR:
 .PHONY: all flow layout gds pictures stack check-stack check-stack-case synth floorplan place cts \
         route eqcheck eqcheck-placed check-floorplan check-floorplan-case signoff signoff-early \
         picture clean-flow FORCE

@@ -19,11 +19,18 @@ global_route -end_incremental -congestion_report_file $build/5_1_grt_congestion_
 set log [utl::redirectStringEnd]
 puts -nonewline $log
 
-# overflow that the last route left, over the capacity less the layer adjustment
-set overflow unknown
-foreach pattern {{left an overflow of (\d+)} {exceed the adjusted capacity by (\d+) tracks} {Total\s+\d+\s+\d+\s+\S+\s+\d+ / \d+ / (\d+)}} {
-    foreach {match count} [regexp -all -inline $pattern $log] { set overflow $count }
+# overflow that the last route left: the sum over the congested edges of its report
+set overflow 0
+set channel [open $build/5_1_grt_congestion_final.rpt]
+foreach {match count} [regexp -all -inline {congestion:(\d+)} [read $channel]] {
+    incr overflow $count
 }
+close $channel
+
+# edges short of real tracks: the router can tell where edges over the adjusted capacity still
+# have free tracks, and without it every edge over counts
+set short $overflow
+if {[info procs hook_short_edges] ne ""} { set short [hook_short_edges $log $overflow] }
 estimate_parasitics -global_routing
 check_placement
 
@@ -31,8 +38,13 @@ check_macros
 check_supplies
 check_endpoints
 report_clock_skew -digits 1
-report_corners 5_1_grt $corners "overflow $overflow"
+report_corners 5_1_grt $corners "overflow $overflow short $short"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $build/5_1_grt_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $build/5_1_grt_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/5_1_grt_electrical.rpt
+# detailed routing starts only from a global route with no edge short of tracks and setup
+# within 2% of the period
+set period [get_property [get_clocks clk_core] period]
+if {$short > 0} { error "global route leaves $short edges short of tracks" }
+if {[worst_slack -max] < -0.02 * $period} { error "global route misses setup by [expr {-[worst_slack -max]}] ps" }
 save_stage 5_1_grt
