@@ -64,6 +64,29 @@ package dce_model_pkg;
     return key;
   endfunction
 
+  // inverses of one shift step, to build keys whose mix differs in one chosen bit
+  function automatic logic [63:0] undo_right(logic [63:0] value, int shift);
+    logic [63:0] result;
+    result = value;
+    repeat (64 / shift + 1) result = value ^ (result >> shift);
+    return result;
+  endfunction
+
+  function automatic logic [63:0] undo_left(logic [63:0] value, int shift);
+    logic [63:0] result;
+    result = value;
+    repeat (64 / shift + 1) result = value ^ (result << shift);
+    return result;
+  endfunction
+
+  function automatic logic [63:0] key_from_first(logic [63:0] first);
+    return undo_right(first, 31);
+  endfunction
+
+  function automatic logic [63:0] key_from_second(logic [63:0] second);
+    return undo_right(undo_left(second, 23), 31);
+  endfunction
+
   function automatic logic [63:0] key_for(int set, longint tag);
     logic [63:0] mixed;
     mixed = {tag[55:0], set[7:0]};

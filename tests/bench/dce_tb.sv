@@ -258,6 +258,7 @@ module dce_tb;
   logic [31:0] edge_read_data;
 
   longint unsigned random_state;
+  longint unsigned noise_state;
 
   function void fail(string message);
     errors++;
@@ -273,6 +274,14 @@ module dce_tb;
     random_state ^= random_state >> 7;
     random_state ^= random_state << 17;
     return random_state[47:16];
+  endfunction
+
+  // a stream of its own, so that bus noise leaves the commands of each run as they were
+  function int unsigned noise_random();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 7;
+    noise_state ^= noise_state << 17;
+    return noise_state[47:16];
   endfunction
 
   function int pick(int range);
@@ -769,6 +778,25 @@ module dce_tb;
     end
   endfunction
 
+  // AXI payload buses carry noise while their valid is low, mostly register addresses. It is
+  // driven a quarter period after the clk_cfg edge, because the master's tasks drive the same
+  // buses at the edge and the simulator does not order the two processes' assignments.
+  always @(posedge clk_cfg) begin
+    int choice;
+    #(high_ns / 2);
+    choice = noise_random() % 4;
+    if (s_axi_awvalid !== 1'b1) begin
+      if (choice < 2) s_axi_awaddr <= noise_random() % 12'h040;
+      else if (choice == 2) s_axi_awaddr <= 12'h100 + noise_random() % 12'h040;
+      else s_axi_awaddr <= noise_random();
+    end
+    if (s_axi_wvalid !== 1'b1) begin
+      s_axi_wdata <= noise_random();
+      s_axi_wstrb <= noise_random();
+    end
+    if (s_axi_arvalid !== 1'b1) s_axi_araddr <= noise_random();
+  end
+
   function void drive_ingress(bit accepted);
     bit done;
     int target;
@@ -1203,7 +1231,47 @@ module dce_tb;
     wait_running();
     expect_slot_zero_accept(previous);
     random_traffic(300, 1);
+    drain();
+    mid_period_reset();
     finish_run();
+  endtask
+
+  // An engine reset lands two ticks into a five-tick period while events raise their records at
+  // each period tick. The period ticks after the reset must count from the reset's slot 0.
+  task automatic mid_period_reset();
+    int increases;
+    int first_set;
+    bit reset_done;
+    parameter_value[2] = 1000;
+    parameter_value[7] = 5;
+    parameter_value[9] = 3;
+    restart_engine();
+    reset_done = 0;
+    for (int round = 0; round < 2; round++) begin
+      // records just ahead of the walker's candidate, so that it visits them in this round
+      first_set = (current_slot() + 40) / 4;
+      for (int q = 0; q < 8; q++) send_setup(3000 + q, fresh_key((first_set + 3 * q) % SETS));
+      for (int i = 0; i < 320; i++) begin
+        wait_stim(32);
+        send_event(3000 + i % 8, pick(8) == 0, 0, pick(2), pick(30000));
+        if (round == 0 && !reset_done && model.ticks >= 7 && model.ticks % 5 == 2) begin
+          increases = 0;
+          for (int q = 0; q < 8; q++) increases += model.increases[record_of_qp(3000 + q)];
+          expect_true(increases >= 8, "bench: no increase before the mid-period reset");
+          cfg_edge();
+          rst_core_n <= 0;
+          repeat (4) cfg_edge();
+          rst_core_n <= 1;
+          wait_running();
+          reset_done = 1;
+        end
+      end
+      drain();
+    end
+    expect_true(reset_done, "bench: mid-period reset not reached");
+    increases = 0;
+    for (int q = 0; q < 8; q++) increases += model.increases[record_of_qp(3000 + q)];
+    expect_true(increases >= 8 * 10 && model.counter[WALKER_VISITS] > 0, "bench: too few increases or visits after the mid-period reset");
   endtask
 
   task automatic test_cfg_reset();
@@ -1492,7 +1560,90 @@ module dce_tb;
     send_event(712);
     drain();
     expect_true(model.rec_flows[record_of_qp(711)] == 2, "bench: refused setup then teardown case not reached");
+
+    restart_engine();
+    use_order_sweep();
+    mix_bit_pairs();
     finish_run();
+  endtask
+
+  // Every set is filled, its ways are touched in a random order, and four evicting setups per set
+  // then show that order. The least recently used way is 1 or 2, so a row stuck at all zeros or
+  // all ones (way 0 or way 3) cannot pass. The evictions run in reverse set order, so each set
+  // waits through the updates of most other sets.
+  task automatic use_order_sweep();
+    int order[4];
+    int evictions;
+    int swap;
+    int other;
+    for (int set = 0; set < SETS; set++) begin
+      order = '{0, 1, 2, 3};
+      swap = 1 + pick(2);
+      order[swap] = 0;
+      order[0] = swap;
+      for (int i = 3; i > 1; i--) begin
+        other = 1 + pick(i);
+        swap = order[i];
+        order[i] = order[other];
+        order[other] = swap;
+      end
+      wait_stim(32);
+      for (int i = 0; i < 4; i++) send_setup(4 * set + i, fresh_key(set));
+      for (int i = 0; i < 4; i++) send_event(4 * set + (order[i] - set % 4 + 4) % 4, pick(2), 0, pick(2), pick(20000));
+    end
+    drain();
+    for (int r = 0; r < RECORDS; r++)
+      expect_true(model.rec_valid[r] && model.rec_flows[r] == 1, $sformatf("bench: record %0d not filled", r));
+    evictions = model.counter[EVICTIONS];
+    for (int set = SETS - 1; set >= 0; set--) begin
+      wait_stim(32);
+      for (int i = 0; i < 4; i++) send_setup(1024 + 4 * set + i, fresh_key(set));
+    end
+    drain();
+    expect_true(model.counter[EVICTIONS] - evictions == RECORDS, "bench: use order sweep did not evict every record");
+  endtask
+
+  function logic [63:0] step_word(logic [63:0] key, int step);
+    logic [63:0] first;
+    first = key ^ (key >> 31);
+    if (step == 0) return key;
+    if (step == 1) return first;
+    return first ^ (first << 23);
+  endfunction
+
+  // Two keys whose words differ in one bit at one step of the mix (the key, the first or the
+  // second step) must take two records. A mix bit stuck at either value merges them into one.
+  task automatic mix_bit_pairs();
+    logic [63:0] word;
+    logic [63:0] keys[2];
+    int qp;
+    qp = 2048;
+    for (int step = 0; step < 3; step++) begin
+      for (int b = 0; b < 64; b++) begin
+        word = random64();
+        for (int value = 0; value < 2; value++) begin
+          word[b] = value;
+          case (step)
+            0: keys[value] = word;
+            1: keys[value] = key_from_first(word);
+            default: keys[value] = key_from_second(word);
+          endcase
+        end
+        for (int value = 0; value < 2; value++) begin
+          word[b] = value;
+          expect_true(step_word(keys[value], step) == word, "bench: mix step inverse is wrong");
+        end
+        expect_true(key_mix(keys[0]) != key_mix(keys[1]), "bench: mix bit pair collides");
+        wait_stim(32);
+        send_setup(qp + 2 * b, keys[0]);
+        send_setup(qp + 2 * b + 1, keys[1]);
+      end
+      drain();
+      for (int b = 0; b < 64; b++)
+        expect_true(record_of_qp(qp + 2 * b) != record_of_qp(qp + 2 * b + 1),
+                    $sformatf("bench: keys one bit apart at step %0d bit %0d share a record", step, b));
+      qp += 128;
+    end
   endtask
 
   task automatic test_limits();
@@ -1768,6 +1919,8 @@ module dce_tb;
     void'($value$plusargs("seed=%d", seed));
     random_state = 64'h9e3779b97f4a7c15 ^ (longint'(seed) << 20) ^ longint'(seed);
     repeat (4) void'(next_random());
+    noise_state = 64'h2545f4914f6cdd1d ^ (longint'(seed) << 24);
+    repeat (4) void'(noise_random());
     run_test();
   end
 
