@@ -74,7 +74,9 @@ if {[llength $banks] != 4 || [llength $ways] != 4} {
         if {[[$inst getBBox] yMin] != [$core yMin]} { fail "[$inst getName] is off the south edge" }
     }
     foreach {lower upper} [list [lindex $banks 0] [lindex $banks 1] [lindex $banks 2] [lindex $banks 3]] {
-        if {[[$upper getBBox] yMin] != [[$lower getBBox] yMax] || [[$upper getBBox] xMin] != [[$lower getBBox] xMin]} {
+        # the floorplan leaves a routing gap of a few rows between the two banks of a column
+        set gap [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+        if {$gap < 0 || $gap > 3.0 || [[$upper getBBox] xMin] != [[$lower getBBox] xMin]} {
             fail "[$upper getName] is not stacked on [$lower getName]"
         }
     }
