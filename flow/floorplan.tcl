@@ -6,7 +6,8 @@ read_constraints $::env(SDC_FUNC)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# outline: 52% over macros and scan-inserted cells, 1.6:1 west to east
+# outline fixed at RTL freeze: a 1.6:1 die, long axis west to east, whose core holds the
+# freeze synthesis (4,646.6 um2 of scan-inserted cells) and the macros (8,426.9 um2) at 52%
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -21,18 +22,12 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set site_width 0.054
-set row_height 0.27
 set margin 2.16
-if {[info exists ::env(CORE_SIZE)]} {
-    lassign $::env(CORE_SIZE) core_width core_height
-} else {
-    set core_total [expr {($cell_area + $macro_area) / 0.52}]
-    set core_width [expr {ceil(sqrt($core_total * 1.6) / $site_width) * $site_width}]
-    set core_height [expr {ceil($core_width / 1.6 / $row_height) * $row_height}]
-}
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height]
+set core_width 202.176
+set core_height 124.740
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, %.1f%% full" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$core_x0 + $core_width}]

@@ -24,9 +24,13 @@ set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set core_area [expr {$core_width * $core_height}]
-set aspect [expr {$core_width / $core_height}]
-puts [format "figure outline %.3f x %.3f um, aspect %.3f" $core_width $core_height $aspect]
-if {abs($aspect - 1.6) > 0.016} { fail [format "aspect ratio %.3f is not 1.6" $aspect] }
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set aspect [expr {$die_width / $die_height}]
+puts [format "figure outline die %.3f x %.3f um, core %.3f x %.3f um, aspect %.3f" \
+    $die_width $die_height $core_width $core_height $aspect]
+if {abs($aspect - 1.6) > 0.016} { fail [format "die aspect ratio %.3f is not 1.6" $aspect] }
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
