@@ -53,7 +53,7 @@ run = $(1) > $(BUILD)/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(2).log; $(call su
 
 .DELETE_ON_ERROR:
 .PHONY: all flow layout gds pictures stack check-stack check-stack-case synth floorplan place cts \
-        route eqcheck eqcheck-placed check-floorplan check-floorplan-case signoff signoff-early \
+        route eqcheck eqcheck-placed check-floorplan check-floorplan-case signoff signoff-early ci \
         picture clean-flow FORCE
 all: gds pictures
 flow: $(BUILD)/3_3_repair.def
@@ -175,6 +175,14 @@ signoff: gds
 	status=0; signoff run signoff/dce.toml || status=$$?; \
 	if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks || status=1; fi; \
 	exit $$status
+
+# continuous integration: sign-off's function checks, the flow through placement with its
+# checks, equivalence of the placed netlist, and sign-off's early check on the placed DEF
+ci:
+	signoff run signoff/dce.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	$(MAKE) check-stack check-stack-case
+	$(MAKE) flow check-floorplan check-floorplan-case eqcheck-placed
+	signoff run signoff/dce.toml --early $(BUILD)/3_3_repair.def -j 8 --out build/signoff/ci.early
 
 clean-flow:
 	rm -rf $(BUILD)
