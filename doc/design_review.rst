@@ -157,7 +157,7 @@ fix. Runs named here are the ``+test=`` runs of the testbench.
      - The back-pointer read moves to the issue edge, which frees a cycle
        for a fourth divider stage, and the divider is radix 4 with the
        divisor's multiples formed at the match stage.
-     - layout run ``place-1``: worst path in the divider, +42 ps
+     - layout run ``trial-place``: worst path in the divider, +33 ps
    * - D3
      - Multiply, subtract, minimum clamp and write-back select in the second
        rate cycle make about 30 gate levels.
@@ -165,7 +165,7 @@ fix. Runs named here are the ``+test=`` runs of the testbench.
      - One product forms the cut as 2048 R + 2047 - R x A', its partial
        products are formed in the first cycle, and the clamp compares the
        sum with the minimum in parallel. Alpha and RTT leave the loop.
-     - layout run ``place-1``
+     - layout runs ``trial-place`` and ``first-pass``
    * - D4
      - A command taken at the edge where the engine enters reset is lost,
        and a counter read at that edge returns the old count.

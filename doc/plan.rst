@@ -328,9 +328,41 @@ Floorplan
 
 The die is a rectangle with an aspect ratio of 1.6, long axis west to east.
 Its core holds the macro area and the scan-inserted cell area at 52%
-utilization. With 8,427 um2 of macros and about 6,000 um2 of cells, the
-first estimate is a core of about 211 x 132 um. The outline is fixed at RTL
-freeze from the synthesis of that freeze.
+utilization, and is inset 2.16 um (eight rows) on every side. The outline
+was fixed at RTL freeze (commit e588519), from the synthesis of that RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Scan-inserted cells
+     -
+     -
+     - 4,646.6
+   * - Macros
+     -
+     -
+     - 8,426.9
+   * - Core needed at 52%
+     -
+     -
+     - 25,141.3
+   * - Core
+     - 202.176
+     - 124.740
+     - 25,219.4
+   * - Die
+     - 206.496
+     - 129.060
+     - 26,650.4
+
+The core width is a whole number of sites and of the 0.432 um macro step,
+and its height a whole number of rows (462), so the core starts at 51.8%.
+Taps, the clock tree and repair bring it to about 55%. A later RTL change
+keeps this outline.
 
 The eight macros stand in one row along the south edge, in data-flow order.
 The back-pointer banks come first, stacked two high in two columns whose pin
@@ -367,3 +399,6 @@ The testbench is written from the interface document. Its scoreboard is a
 reference model that executes commands and walker visits one slot at a time
 in the order given above, and predicts every update, its cycle for flow
 updates and its order for record updates, and every counter.
+
+The RTL was frozen at commit e588519. Its testbench reaches 100% of lines and
+branches, and sign-off's coverage and mutant checks run in CI from then on.

@@ -26,3 +26,12 @@ that decided something has its own record in the folder of its name.
      - not routed
      - not routed
      - 4,841
+   * - ``first-pass``
+     - 04859e6
+     - GDS and full sign-off
+     - +17.8
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 5,299
