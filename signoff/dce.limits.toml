@@ -1,8 +1,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling at twice the planned 50,000
-cells = 100000
+# twice the planned size, corrected after first synthesis to about 26,000 cells
+cells = 52000
 
 [[corner]]
 name = "SS"
@@ -108,3 +108,9 @@ max = 0
 figure = "macro_area_um2"
 min = 8426.0
 max = 8428.0
+
+# outline fixed at RTL freeze: 206.496 x 129.060 um die, 1.6:1, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 26650.0
+max = 26651.0
