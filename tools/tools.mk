@@ -4,4 +4,11 @@ REFERENCE = gatesyn ref --top dce $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib
 LAYOUT = laypnr -threads 8 -no_splash -exit
 EQUIVALENCE = eqcheck --config
 EQUIVALENCE_JOB = tclsh tools/eqcheck_job.tcl
+SIMULATE = poppy sim --threads 4
 export LAYOUT_HOOKS = tools/layout_hooks.tcl
+
+# the tools that the flow and its checks call, all installed with the machine
+TOOLS := gatesyn laypnr eqcheck poppy verilator openroad signoff tclsh
+check-tools:
+	@for tool in $(TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "tools found: $(TOOLS)"
