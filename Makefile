@@ -1,4 +1,5 @@
 include tools/tools.mk
+.DEFAULT_GOAL := all
 
 PYTHON_EXE ?= python3
 
@@ -53,7 +54,7 @@ run = $(1) > $(BUILD)/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(2).log; $(call su
 
 .DELETE_ON_ERROR:
 .PHONY: all flow layout gds pictures stack check-stack check-stack-case synth floorplan place cts \
-        route eqcheck eqcheck-placed check-floorplan check-floorplan-case signoff signoff-early ci \
+        route eqcheck eqcheck-placed check-tools check-floorplan check-floorplan-case signoff signoff-early ci \
         picture clean-flow FORCE
 all: gds pictures
 flow: $(BUILD)/3_3_repair.def
@@ -170,10 +171,10 @@ $(eval $(call picture,cts,4_1_cts))
 $(eval $(call picture,routed,6_final))
 picture: pictures
 
-# the full sign-off on the final layout, then the project's own checks where they exist
+# the full sign-off on the final layout, then the project's own checks; either failing fails
 signoff: gds
 	status=0; signoff run signoff/dce.toml || status=$$?; \
-	if $(MAKE) -n own-checks > /dev/null 2>&1; then $(MAKE) own-checks || status=1; fi; \
+	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 # continuous integration: sign-off's function checks, the flow through placement with its
