@@ -100,10 +100,42 @@ read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# clk_cfg has a small tree and would reach its registers well before clk_core, although both
+# rise together at the ports. Every path from the configuration registers into the pipeline
+# would then need hold cells, so its root is delayed to the mean register latency of clk_core.
+proc mean_latency {clock} {
+    set total 0.0
+    set count 0
+    foreach register [all_registers -clock $clock -edge_triggered -cells] {
+        if {[[[sta::sta_to_db_inst $register] getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects $register -filter "is_clock == 1"] {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    expr {$total / $count}
+}
+set root [[$block findBTerm clk_cfg] getNet]
+set root_box [[lindex [lmap iterm [$root getITerms] {$iterm getInst}] 0] getBBox]
+set delay_place [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]]
+set delays 0
+while {[mean_latency clk_core] - [mean_latency clk_cfg] > 10.0 && $delays < 12} {
+    insert_buffer -net [[[$block findBTerm clk_cfg] getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
+        -location $delay_place -buffer_name clk_cfg_delay -net_name clk_cfg_delayed
+    estimate_parasitics -placement
+    incr delays
+}
+puts [format "clk_cfg: %d delay buffers, mean register latency %.1f ps against %.1f ps of clk_core" \
+    $delays [mean_latency clk_cfg] [mean_latency clk_core]]
+detailed_placement
+source flow/scan_enable.tcl
+detailed_placement
+estimate_parasitics -placement
+
 # setup at the slow corner, hold at the slow and the fast one
 repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 40
+repair_timing -hold -hold_margin 10 -setup_margin 40
 repair_shift_hold 10
 detailed_placement
 check_placement

@@ -10,8 +10,8 @@ global_route -congestion_iterations 100 -congestion_report_file $build/5_1_grt_c
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 40
+repair_timing -hold -hold_margin 10 -setup_margin 40
 repair_shift_hold 10
 detailed_placement
 utl::redirectStringBegin

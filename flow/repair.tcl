@@ -6,16 +6,15 @@ source $::env(STACK_DIR)/fastroute.tcl
 estimate_parasitics -placement
 buffer_ports
 # the scan controls are constant in each mode, and the scan outputs constant in the functional
-# one, so buffer_ports passes them over
-foreach port {scan_en scan_mode} {
-    insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_buffer -net_name ${port}_buffered
-}
+# one, so buffer_ports passes them over; the scan enable gets its tree after the clock tree,
+# which moves the clock gates
+insert_buffer -net scan_mode -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_mode_buffer -net_name scan_mode_buffered
 for {set chain 0} {$chain < 8} {incr chain} {
     insert_buffer -net "scan_out\[$chain\]" -buffer_cell BUFx4_ASAP7_75t_R \
         -buffer_name scan_out_buffer_$chain -net_name scan_out_buffered_$chain
 }
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 40
 detailed_placement
 check_placement
 

@@ -1,11 +1,15 @@
 include = "signoff/dce.limits.toml"
 design = "design.json"
+
+# the layout's build folder; a trial layout is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
 related_clocks = [["clk_core", "clk_cfg"]]
 
 # the seven-metal technology LEF that the flow derives, then the kit's cells
 [platform]
 lef = [
-    "build/flow/stack/tech_7m.lef",
+    "$flow/stack/tech_7m.lef",
     "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
     "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
     "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
@@ -20,9 +24,9 @@ name = "shift"
 sdc = ["constraints/dce_shift.sdc"]
 
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
