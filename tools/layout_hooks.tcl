@@ -13,9 +13,12 @@ proc hook_after_route {} {
     detailed_route -check_only -output_drc $::build/5_2_route_drc.rpt
 }
 
-# edges over the adjusted capacity that have no free track left, from the log of a global route
-proc hook_short_edges {log overflow} {
-    if {[regexp {exceed the adjusted capacity by \d+ tracks; all have free tracks} $log]} { return 0 }
-    if {$overflow == 0 && ![regexp {exceed the adjusted capacity} $log]} { return 0 }
-    return $overflow
+# overflow and edges short of tracks after the last global route, from its log: an incremental
+# route that stored no markers (GRT-1279) ended clean and left the first route's in its report,
+# and edges over the adjusted capacity that all have free tracks (GRT-9010) are none short
+proc hook_route_overflow {log overflow} {
+    if {[regexp {stored no congestion markers} $log]} { return {0 0} }
+    if {[regexp {exceed the adjusted capacity by \d+ tracks; all have free tracks} $log]} { return [list $overflow 0] }
+    if {$overflow == 0 && ![regexp {exceed the adjusted capacity} $log]} { return {0 0} }
+    return [list $overflow $overflow]
 }
