@@ -28,9 +28,10 @@ foreach {match count} [regexp -all -inline {congestion:(\d+)} [read $channel]] {
 close $channel
 
 # edges short of real tracks: the router can tell where edges over the adjusted capacity still
-# have free tracks, and without it every edge over counts
+# have free tracks, and where the report holds only an earlier route's markers; without it every
+# edge over counts
 set short $overflow
-if {[info procs hook_short_edges] ne ""} { set short [hook_short_edges $log $overflow] }
+if {[info procs hook_route_overflow] ne ""} { lassign [hook_route_overflow $log $overflow] overflow short }
 estimate_parasitics -global_routing
 check_placement
 

@@ -41,6 +41,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the flow"
 
+# a macro turned the wrong way must fail the floorplan check
+[[fault]]
+patch = "tests/cases/faults/turned_macro.patch"
+build = "make place"
+command = "make check-floorplan"
+says = "expected MY"
+
 # inputs that the interface defines and the engine does not use
 [[allow]]
 what = "unread_input"
