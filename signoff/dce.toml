@@ -53,3 +53,24 @@ reason = "registers are word aligned and 16 bits wide, and the smoothed RTT keep
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY or SLVERR and never EXOKAY, so the low response bit stays 0"
+
+# faults special to this design
+[[fault]]
+patch = "tests/cases/faults/rate_forwarding_dropped.patch"
+fails = "bench:run/test=hazards"
+
+[[fault]]
+patch = "tests/cases/faults/back_pointer_merge_dropped.patch"
+fails = "bench:run/test=hazards"
+
+[[fault]]
+patch = "tests/cases/faults/event_generation_ignored.patch"
+fails = "bench:run/test=hazards"
+
+[[fault]]
+patch = "tests/cases/faults/cfg_reset_clears_counters.patch"
+fails = "bench:run/test=cfg_reset"
+
+[[fault]]
+patch = "tests/cases/faults/core_reset_clears_parameters.patch"
+fails = "bench:run/test=core_reset"
