@@ -1,0 +1,102 @@
+# hand-off views of the final layout, each checked as it is written
+include tools/views.mk
+
+VIEWS := build/views
+VIEW_CASES := $(VIEWS)/cases
+TT_LIBS := $(call corner_libs,TT)
+VIEW_MODELS := $(VIEWS)/dce_ss.lib $(VIEWS)/dce_tt.lib $(VIEWS)/dce_ff.lib
+VIEW_CLOCK_PORTS := clk_core clk_cfg
+VIEW_FILES := $(VIEWS)/dce.gds $(VIEWS)/dce.lef $(VIEW_MODELS) $(VIEWS)/dce.v $(VIEWS)/dce_physical.v \
+    $(VIEWS)/dce.spef $(VIEWS)/dce_func.sdc $(VIEWS)/dce_shift.sdc $(VIEWS)/tech_7m.lef
+
+# a view's log stays beside it, its result lines show, and its tail shows when it fails
+view_run = mkdir -p $(VIEWS); { $(1); } > $(VIEWS)/$(2).log 2>&1 || { tail -n 20 $(VIEWS)/$(2).log; false; }; \
+    grep -E "^(FIGURE|PASS|FAIL|abstract|netlist|model) " $(VIEWS)/$(2).log || true
+
+# on a bad input a check must fail for the reason given
+view_fails = mkdir -p $(VIEW_CASES); { $(1); } > $(VIEW_CASES)/$(2).log 2>&1; status=$$?; \
+    grep -E "^(FIGURE|PASS|FAIL|fault:) |Error" $(VIEW_CASES)/$(2).log; \
+    if [ $$status -ne 0 ] && grep -q "$(3)" $(VIEW_CASES)/$(2).log; then \
+        echo "case $(2) fails as it should"; \
+    else \
+        echo "FAIL the check did not fail on the case $(2), see $(VIEW_CASES)/$(2).log"; false; \
+    fi
+
+# physical-only cells have no place in the logic netlist
+logic_only = ! grep -qE "^ *(FILLER|TAPCELL|DECAP|ENDCAP)[A-Za-z0-9_]* " $(1)
+
+.PHONY: views views-update views-cases
+views: $(VIEW_FILES)
+	@$(call view_run,python3 scripts/views/check_timing_models.py $(VIEWS)/dce.lef signoff/dce.toml \
+	    SS:$(VIEWS)/dce_ss.lib:$(lastword $(SS_LIBS)) TT:$(VIEWS)/dce_tt.lib:$(lastword $(TT_LIBS)) \
+	    FF:$(VIEWS)/dce_ff.lib:$(lastword $(FF_LIBS)),check_timing_models)
+
+# the committed abstract and timing models, which sign-off holds to the build
+views-update: views
+	mkdir -p views
+	cp $(VIEWS)/dce.lef $(VIEW_MODELS) views/
+
+# GDS as signed off, with nothing above M7
+$(VIEWS)/dce.gds: $(BUILD)/6_final.gds scripts/own/gds_layers.py
+	@$(call view_run,$(PYTHON_EXE) scripts/own/gds_layers.py $< $(PLATFORM_DIR)/KLayout/asap7.lyt,check_gds)
+	cp $< $@
+
+# abstract, netlists and parasitics from one reading of the final database
+$(VIEWS)/dce.lef $(VIEWS)/dce.v $(VIEWS)/dce_physical.v $(VIEWS)/dce.spef &: $(BUILD)/6_final.odb \
+        scripts/views/layout_views.tcl scripts/views/check_abstract.tcl $(STACK)/tech_7m.lef
+	@$(call view_run,VIEWS_DIR=$(abspath $(VIEWS)) VIEW_CLOCK_PORTS="$(VIEW_CLOCK_PORTS)" \
+	    $(VIEWS_LAYOUT) scripts/views/layout_views.tcl,layout_views)
+	@$(call view_run,VIEW_LEF=$(VIEWS)/dce.lef $(VIEWS_LAYOUT) scripts/views/check_abstract.tcl,check_abstract)
+	$(call logic_only,$(VIEWS)/dce.v)
+
+# Timing models take the functional constraints without a driving cell on any port. One on the
+# clock ports would be counted into every arc, and the tables are indexed by input slew anyway.
+$(VIEWS)/dce_views.sdc: $(SDC_FUNC)
+	mkdir -p $(VIEWS)
+	grep -v "^set_driving_cell" $< > $@
+	! grep -q "set_driving_cell" $@
+
+# one session for each corner, with that corner's libraries alone
+define timing_view
+$$(VIEWS)/dce_$(1).lib: $$(VIEWS)/dce.spef $$(VIEWS)/dce_views.sdc $$(BUILD)/6_final.odb scripts/views/timing_model.tcl
+	@$$(call view_run,VIEW_CORNER=$(2) VIEW_LIBS="$$($(2)_LIBS) $$(MACRO_LIBS)" VIEW_SDC=$$(VIEWS)/dce_views.sdc \
+	    VIEW_SPEF=$$(VIEWS)/dce.spef VIEWS_DIR=$$(abspath $$(VIEWS)) $$(VIEWS_LAYOUT) scripts/views/timing_model.tcl,timing_model_$(1))
+endef
+$(eval $(call timing_view,ss,SS))
+$(eval $(call timing_view,tt,TT))
+$(eval $(call timing_view,ff,FF))
+
+# constraints of each mode as sign-off reads them, and the seven-metal technology
+$(VIEWS)/dce_%.sdc: constraints/dce_%.sdc
+	mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/tech_7m.lef: $(STACK)/tech_7m.lef
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# each check of the views on a bad input
+case_abstract = VIEW_LEF=$(VIEW_CASES)/covered_supply_pins.lef $(VIEWS_LAYOUT) scripts/views/check_abstract.tcl
+case_models = python3 scripts/views/check_timing_models.py $(VIEWS)/dce.lef signoff/dce.toml \
+    SS:$(VIEWS)/dce_ss.lib:$(lastword $(SS_LIBS)) FF:$(VIEW_CASES)/dce_ff.lib:$(lastword $(FF_LIBS))
+case_parasitics = VIEW_CORNER=SS VIEW_LIBS="$(SS_LIBS) $(MACRO_LIBS)" VIEW_SDC=$(VIEWS)/dce_views.sdc \
+    VIEW_SPEF=$(VIEW_CASES)/one_net.spef VIEWS_DIR=$(abspath $(VIEW_CASES)) $(VIEWS_LAYOUT) scripts/views/timing_model.tcl
+case_input = $(2) $(VIEWS_LAYOUT) tests/cases/views/$(1).tcl > $(VIEW_CASES)/$(1)_input.log 2>&1 || \
+    { tail -n 5 $(VIEW_CASES)/$(1)_input.log; echo "FAIL the case $(1) could not be made"; false; }
+
+views-cases: $(VIEW_FILES)
+	@mkdir -p $(VIEW_CASES)
+	@echo "== case: an abstract obstructed on the whole of M7, over the supply pins"
+	@$(call case_input,covered_supply_pins,VIEW_CASES=$(abspath $(VIEW_CASES)))
+	@$(call view_fails,$(case_abstract),covered_supply_pins,supply pin shapes on M7 lie under an obstruction)
+	@echo "== case: a fast model written with the slow corner loaded too"
+	@$(call case_input,two_corner_model,VIEW_CASES=$(abspath $(VIEW_CASES)) VIEW_SDC=$(VIEWS)/dce_views.sdc VIEW_SPEF=$(VIEWS)/dce.spef)
+	@$(call view_fails,$(case_models),two_corner_model,minimum_period of clk_core)
+	@echo "== case: parasitics of the first net alone"
+	@awk '/^\*D_NET/ { nets++ } nets < 2' $(VIEWS)/dce.spef > $(VIEW_CASES)/one_net.spef
+	@$(call view_fails,$(case_parasitics),one_net,have no parasitics)
+	@echo "== case: the netlist with fill and taps"
+	@if $(call logic_only,$(VIEWS)/dce_physical.v); then \
+	    echo "FAIL the logic netlist check passed the netlist with fill and taps"; false; \
+	else \
+	    echo "case physical_netlist fails as it should"; \
+	fi
