@@ -189,3 +189,4 @@ ci:
 clean-flow:
 	rm -rf $(BUILD)
 include scripts/own/own.mk
+include scripts/views.mk
