@@ -53,3 +53,12 @@ reason = "registers are word aligned and 16 bits wide, and the smoothed RTT keep
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY or SLVERR and never EXOKAY, so the low response bit stays 0"
+
+# the committed abstract and timing models, as make views writes them from the final layout
+[[rebuilt]]
+committed = "views/dce.lef"
+built = "build/views/dce.lef"
+
+[[rebuilt]]
+committed = "views/dce_*.lib"
+built = "build/views/dce_*.lib"
