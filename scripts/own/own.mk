@@ -124,3 +124,22 @@ own-case-gating:
 	@echo "== case: every clock gate passed over"
 	@$(call own_case,ungated_flops)
 	@$(call own_fails,$(call gating_check,$(OWN_CASES)/ungated_flops.v),ungated_flops,gated)
+
+# figures for the integration notes: each clock tree at SS and at FF, one corner a session, on the
+# final layout's extracted wires, and the core utilization
+OWN_SPEF ?= build/flow/6_final.spef
+clock_trees = $(call own_layout,scripts/own/clock_trees.tcl,OWN_DEF=$(1) OWN_SPEF=$(2) OWN_CORNER=$(3) \
+    OWN_LIBS="$($(3)_LIBS) $(MACRO_LIBS)" OWN_SDC=$(SDC_FUNC))
+.PHONY: own-figures own-case-figures
+own-figures:
+	@echo "== clock trees at SS"
+	@$(call own_run,$(call clock_trees,$(OWN_DEF),$(OWN_SPEF),SS),clock_trees_ss)
+	@echo "== clock trees at FF"
+	@$(call own_run,$(call clock_trees,$(OWN_DEF),$(OWN_SPEF),FF),clock_trees_ff)
+	@echo "== core utilization"
+	@$(call own_run,$(call outline_check,$(OWN_DEF)),utilization)
+
+# the final layout's parasitics read onto the placed one leave its nets bare
+own-case-figures:
+	@echo "== case: the final parasitics on the placed layout"
+	@$(call own_fails,$(call clock_trees,$(BUILD)/3_3_repair.def,$(OWN_SPEF),SS),placed_parasitics,parasitics)
