@@ -1,0 +1,393 @@
+Destination congestion engine: integration notes
+================================================
+
+The destination congestion engine (``dce``) is handed to chip integration as
+one hardened block on the seven-metal ASAP7 stack. It is a rectangle of
+206.496 x 129.060 um with its long axis west to east, signal pins on three
+edges and its supply pins on M7. Its ports and their behaviour are specified
+in the interface document, and its construction in the design plan.
+
+Unless a figure names another run, it was measured by ``make views
+own-figures own-straps own-scan`` on the final layout built from commit
+9a46a21, which is not signed off. Figures that rest on the typical-only SRAM
+view are estimates and are marked so.
+
+Outline and pins
+----------------
+
+The die is the block's outline. The core sits 2.16 um inside it on every
+side, so no cell of the block lies within 2.16 um of its edge. The south edge
+has no pins, because the eight SRAMs stand in a row along it. Every signal
+pin is a shape of 0.024 x 0.084 um at the die edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 8 10 50
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - ``ing_*``
+     - west
+     - M4
+     - 99
+     - y from 93.036 to 125.004, above the SRAM row
+   * - ``egr_*``
+     - east
+     - M4
+     - 46
+     - y from 93.036 to 97.356
+   * - ``clk_core``
+     - north
+     - M5
+     - 1
+     - x = 99.660
+   * - ``clk_cfg``
+     - north
+     - M5
+     - 1
+     - x = 107.244
+   * - ``rst_core_n``, ``rst_cfg_n``
+     - north
+     - M5
+     - 2
+     - x = 107.436 and 138.348
+   * - ``s_axi_*``
+     - north
+     - M5
+     - 106
+     - spread over x from 4.140 to 202.380
+   * - ``scan_*``
+     - north
+     - M5
+     - 18
+     - the pair of chain n (0 to 6) in the n-th seventh of the edge, chain 7,
+       ``scan_en`` and ``scan_mode`` among the AXI pins
+   * - ``VDD``, ``VSS``
+     - top
+     - M7
+     - 10 each
+     - see below
+
+Supply pins and tracks
+----------------------
+
+``VDD`` and ``VSS`` are the block's M7 straps. Each rail has ten straps of
+0.544 um, 21.6 um apart, which run north to south from y = 2.151 to
+y = 126.909 um. The ``VDD`` straps are centred at x = 4.896 + 21.6 k um and
+the ``VSS`` straps 0.736 um to the west of them (k = 0 to 9).
+
+The block's straps take 144 of the 2,017 M6 tracks (7.14%) and 200 of the
+3,227 M7 tracks (6.20%), inside the quarter of each layer that the
+specification allows for straps. The other tracks are left to the block's
+own signals, which route on M2 to M7 across the whole block, and none of them
+is reserved for the top. The abstract obstructs M1 to M6 over the whole
+outline and M7 everywhere except twenty columns, one over each supply pin. A column is the pin widened by one M7 spacing (0.032 um) on
+each side and runs from the south edge to the north edge. The view script
+stops if any other M7 shape of the layout lies in a column.
+
+The top has no metal above M7, so it feeds each rail on M7 itself: a strap of
+the pin's width drawn over the pin, entering its column from the north or the
+south edge. The block's IR-drop figure assumes a supply that is ideal along
+the whole length of every M7 pin.
+
+Keep-outs
+---------
+
+The top routes nothing across the block on M1 to M7, apart from its supply
+straps in the M7 columns. A top-level wire reaches a signal pin only on the
+pin's own layer, from outside the edge that the pin lies on. The block needs
+no placement halo of its own, since its cells keep 2.16 um from its edge.
+
+Clocks
+------
+
+``clk_core`` runs at 900 MHz (1.111 ns) and ``clk_cfg`` at 450 MHz
+(2.222 ns). ``clk_cfg`` is divided from ``clk_core`` outside the block and is
+synchronous to it. Every rising edge of ``clk_cfg`` must coincide at the
+block's pins with every second rising edge of ``clk_core``. Paths between the
+two clocks are ordinary timed paths with no synchronizer, and the block's
+constraints declare both clocks at their ports with no offset, so an offset
+between the two pins at the top comes straight off the slack of those paths.
+
+Each clock has its own tree, with its root at the pin. The table gives the
+latency from the pin to the clock pins of the flip-flops, midway between the
+early and late arrival and without OCV derates, on extracted wires, with one
+corner loaded in each session. Skew is the spread of that latency over all
+flip-flops of the tree. The SRAM clock pins hang on the ``clk_core`` tree,
+each through a buffer of its own, and are listed apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Corner
+     - Flip-flops
+     - Mean (ps)
+     - Least (ps)
+     - Most (ps)
+     - Skew (ps)
+     - SRAM clock pins (ps)
+   * - ``clk_core``
+     - SS
+     - 7,238
+     - 221.5
+     - 193.1
+     - 233.9
+     - 40.8
+     - 130.7 to 240.3
+   * - ``clk_core``
+     - FF
+     - 7,238
+     - 129.6
+     - 113.6
+     - 140.7
+     - 27.1
+     - 83.2 to 140.1
+   * - ``clk_cfg``
+     - SS
+     - 131
+     - 142.0
+     - 139.5
+     - 145.3
+     - 5.8
+     -
+   * - ``clk_cfg``
+     - FF
+     - 131
+     - 80.8
+     - 78.9
+     - 84.7
+     - 5.7
+     -
+
+Inside the block ``clk_core`` therefore reaches its flip-flops about 80 ps
+after ``clk_cfg`` at SS and 49 ps after it at FF. Both trees and this offset
+are timed inside the block. The timing models carry each tree as a clock
+tree path from its pin, written with the 5% late derate in force. At zero
+input slew that path is 238.2 ps for ``clk_core`` and 135.7 ps for
+``clk_cfg`` at SS, 176.8 and 99.8 ps at TT, and 145.0 and 80.2 ps at FF. The clock pins load
+the top with 4.87 fF (``clk_core``) and 9.87 fF (``clk_cfg``) at SS.
+
+Port budgets and loads
+----------------------
+
+Every input and output delay of the block's constraints is given against the
+clock at a register whose latency lies nearest the mean of its tree. The
+budgets below therefore hold when the logic across the boundary is clocked
+with the block's mean insertion delay, so the top must balance its own tree
+to that latency. The minimum input and output delays are 0 on every
+interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 16 18 16 18
+
+   * - Interface
+     - Clock
+     - Input delay
+     - Output delay
+     - Driver assumed
+     - Load assumed
+   * - West (``ing_*``)
+     - ``clk_core``
+     - 450 ps
+     - 450 ps (``ing_ready``)
+     - ``BUFx2_ASAP7_75t_L``
+     - 4 fF
+   * - East (``egr_*``)
+     - ``clk_core``
+     -
+     - 500 ps
+     -
+     - 10 fF
+   * - North (``s_axi_*``)
+     - ``clk_cfg``
+     - 1.0 ns
+     - 1.0 ns
+     - ``BUFx2_ASAP7_75t_L``
+     - 4 fF
+   * - Resets (``rst_*``)
+     - ``clk_cfg``
+     - 1.0 ns
+     -
+     - ``BUFx2_ASAP7_75t_L``
+     -
+   * - Clocks (``clk_*``)
+     -
+     -
+     -
+     - ``BUFx4_ASAP7_75t_L``
+     -
+   * - Every port, shift mode
+     - both, 100 MHz
+     - 3.0 ns
+     - 3.0 ns
+     - ``BUFx2_ASAP7_75t_L``
+     - 4 fF
+
+In the functional mode the scan inputs are held at 0, and their budgets of
+1.0 ns on ``clk_cfg`` do not bind. The egress has no ready, so the pacer must
+take an update in every cycle. The outputs of the timing models are limited
+to 92.16 fF (184.32 fF on ``scan_out``) and 320 ps of slew.
+
+Resets
+------
+
+Both resets are active low and synchronous. Each is sampled at a rising edge
+of ``clk_cfg``, with the 1.0 ns input delay above, into a flip-flop beside its
+pin, so both clocks must run while a reset is asserted. The two resets are
+independent and may be released in either order. The registers' reset values
+are the engine's defaults, so an engine that leaves reset before the
+registers works with those values until they are written.
+
+A reset of the engine alone (``rst_core_n``) flushes the queue and the
+pipeline and clears the counters, due bits, use order and timers. The
+registers keep their values and the AXI slave keeps working. When the reset
+ends, the engine writes zeros into all eight SRAMs in 256 cycles, and only
+then raises ``ing_ready`` and ``STATUS.READY``. A reset of the registers alone
+(``rst_cfg_n``) returns every register to its reset value and holds the AXI
+ready signals low, while the engine keeps running with the reset values. The
+exact cycles, and what happens to a command or a write in flight, are given
+in the interface document, section Resets.
+
+Scan and test mode
+------------------
+
+Every flip-flop is a scan flip-flop on one of eight chains, stitched by
+location. ``scan_en`` selects shift and opens every clock gate through its
+test enable. ``scan_mode`` holds the SRAM chip enables low and lets the chains
+drive ``scan_out``, which reads 0 while ``scan_mode`` is 0. In the functional
+mode both must be tied to 0. In shift mode both are 1 and both clocks run at
+100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 6
+     - ``clk_core``
+     - 1,034 each
+     - not inverted
+   * - 7
+     - ``clk_cfg``
+     - 131
+     - inverted
+
+The chain lengths and inversions were read from the final layout, and a
+pattern was shifted through each of the eight chains of the final netlist in
+simulation (``own-scan``, 8 of 8 passed).
+
+SRAM models and estimates
+-------------------------
+
+The block holds four ``fakeram_256x128`` and four ``fakeram_256x64`` macros.
+Their Liberty view is typical only and serves every corner, with a 10% derate
+in the block's constraints. These figures rest on it and are estimates:
+
+* every path through an SRAM, which in the timing models counts only towards
+  the minimum period of ``clk_core`` (1,105.0 ps at SS, 791.8 ps at TT and
+  670.1 ps at FF, against 1,111 ps),
+* the block's power and IR drop, which take 3 mW for each 256x128 macro and
+  2 mW for each 256x64 macro, as the specification states.
+
+The SRAM clock-pin latencies in the clock table rest on the buffers before
+the pins and on the pins' capacitance, and are measured figures.
+
+Timing models
+-------------
+
+The models are written from the final layout and its extracted wires, one
+corner to a session, in the functional mode. Their constraints are the
+functional ones as signed off, without the driving cells, which would
+otherwise be counted into every arc. The arcs therefore include the 5% OCV
+derate (10% on the SRAMs), and the minimum periods include the 30 ps setup
+uncertainty. A top that derates the models' arcs again counts that variation
+twice on them, which errs on the safe side. The models carry no arc for the
+scan ports, the 29 inputs that the engine does not read, or the two response
+bits that stay 0. Their area (13,554.4 um2) is not the outline's, which the
+abstract gives.
+
+Supply drop
+-----------
+
+The block's sign-off limit is a static drop of 3% on each rail, measured from
+its M7 pins. Run ``first-pass`` (commit 04859e6) measured 0.96% at the
+workload's power, with the supply ideal along
+every M7 pin. This is an estimate, since it takes the SRAM powers above. Drops
+at the two levels add, so the top must hold its own drop up to the block's M7
+pins within the share of the chip's budget that is left above the block's.
+
+Views
+-----
+
+``make views`` builds every view into ``build/views`` from the final
+database and committed files, and rebuilds the layout first if any of its
+inputs has changed. Each view is checked as it is written, and a failed
+check stops the target. ``make views-cases`` shows each of these checks
+failing on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 30 28
+
+   * - View
+     - File
+     - Written by
+     - Checked by
+   * - Layout
+     - ``dce.gds``
+     - the flow's GDS merge, copied
+     - ``scripts/own/gds_layers.py``: no shape on M8, M9, V7 or V8
+   * - Abstract
+     - ``dce.lef``, committed as ``views/dce.lef``
+     - ``scripts/views/layout_views.tcl``
+     - ``scripts/views/check_abstract.tcl``: outline, every pin on its edge
+       and layer as in the layout, supply pins clear, every M7 signal shape
+       obstructed
+   * - Timing models
+     - ``dce_ss.lib``, ``dce_tt.lib``, ``dce_ff.lib``, committed in
+       ``views/``
+     - ``scripts/views/timing_model.tcl``
+     - ``scripts/views/check_timing_models.py``: corner conditions, pins as
+       in the abstract, arcs on every used port, each corner at least 5%
+       faster than the one before
+   * - Netlists
+     - ``dce.v`` (logic), ``dce_physical.v`` (with fill, taps and supply
+       connections)
+     - ``scripts/views/layout_views.tcl``
+     - no fill or tap cell in ``dce.v``
+   * - Parasitics
+     - ``dce.spef``
+     - ``scripts/views/layout_views.tcl``, with the platform's extraction
+       rules
+     - every driver with a load is annotated when the models are written
+   * - Constraints
+     - ``dce_func.sdc``, ``dce_shift.sdc``
+     - copies of the constraints of each mode
+     - none, they are the files that sign-off reads
+   * - Technology
+     - ``tech_7m.lef``
+     - ``scripts/derive_stack.tcl``
+     - ``make check-stack``
+
+The platform's extraction rules hold one model, which serves every corner,
+so one SPEF stands for SS, TT and FF. The constraints source the sign-off
+command's port-budget helper, which the top needs as well. The stack
+derivation runs alone as ``tclsh scripts/derive_stack.tcl PLATFORM_DIR
+OUT_DIR``.
+
+After a layout change, ``make views-update`` copies the abstract and the
+timing models into ``views/`` to be committed. Sign-off's ``rebuilt`` check
+fails while the committed files differ from the ones just built. The clock
+figures above come from ``make own-figures``, which also prints the core
+utilization (54.8% on this layout).
+
+Not checked here: the abstract and models in a top-level run, flat timing of
+the block inside a top, and timing models of the shift mode, which the block
+does not provide.
