@@ -67,6 +67,7 @@ sign-off's early check on the placed DEF.
 | `make signoff` | rebuilds the level to GDS, runs `signoff run signoff/dce.toml` and the project's own checks |
 | `make ci` | the CI checks above |
 | `make own-checks`, `make own-cases` | the project's own checks, and each on its bad input |
+| `make views`, `make views-cases` | the hand-off views of the final layout, each checked, and each check on its bad input |
 | `tests/run_bench.sh` | the twelve testbench runs in the simulator |
 
 Stages restart from their checkpoints and are redone only when their inputs'
@@ -79,5 +80,6 @@ ASAP7 platform under `$FLOW_HOME`.
 
 - [doc/interface.rst](doc/interface.rst): ports, commands, rate rules, timing and registers
 - [doc/plan.rst](doc/plan.rst): the design plan, with floorplan, clocking and outline
+- [doc/integration.rst](doc/integration.rst): pins, supply, clocks, budgets and the hand-off views
 - [doc/design_review.rst](doc/design_review.rst): the review table
 - [runs/runs.rst](runs/runs.rst): the layout runs and their records
