@@ -85,3 +85,12 @@ fails = "bench:run/test=cfg_reset"
 [[fault]]
 patch = "tests/cases/faults/core_reset_clears_parameters.patch"
 fails = "bench:run/test=core_reset"
+
+# the committed abstract and timing models, as make views writes them from the final layout
+[[rebuilt]]
+committed = "views/dce.lef"
+built = "build/views/dce.lef"
+
+[[rebuilt]]
+committed = "views/dce_*.lib"
+built = "build/views/dce_*.lib"
