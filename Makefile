@@ -172,7 +172,7 @@ $(eval $(call picture,routed,6_final))
 picture: pictures
 
 # the full sign-off on the final layout, then the project's own checks; either failing fails
-signoff: gds
+signoff: gds views
 	status=0; signoff run signoff/dce.toml || status=$$?; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
