@@ -2,6 +2,9 @@
 SYNTHESIZE = gatesyn tools/synth.tcl
 REFERENCE = gatesyn ref --top dce $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib))
 LAYOUT = laypnr -threads 8 -no_splash -exit
+# reference FOLDER: the RTL as the equivalence check's golden under FOLDER/in, its findings beside
+reference = gatesyn ref --top dce $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+    -o $(1)/in/ref.v --findings $(1)/ref.findings $(RTL)
 EQUIVALENCE = eqcheck --config
 EQUIVALENCE_JOB = tclsh tools/eqcheck_job.tcl
 export LAYOUT_HOOKS = tools/layout_hooks.tcl
