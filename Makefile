@@ -127,7 +127,7 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds $(BUILD)/6_final.def
 EQ_LIBS := $(SLOW_LIBS) $(MACRO_LIBS)
 eqcheck: $(BUILD)/1_synth.v
 	rm -rf $(BUILD)/eq_synth && mkdir -p $(BUILD)/eq_synth/in
-	$(REFERENCE) -o $(BUILD)/eq_synth/in/ref.v $(RTL) > $(BUILD)/eq_synth/ref.log 2>&1
+	$(call reference,$(BUILD)/eq_synth) > $(BUILD)/eq_synth/ref.log 2>&1
 	cp $(BUILD)/1_synth.v $(BUILD)/eq_synth/in/
 	cp -r $(BUILD)/1_synth_stages $(BUILD)/eq_synth/in/stages
 	$(EQUIVALENCE_JOB) $(BUILD)/eq_synth/job.yaml 1_synth.v "" $(EQ_LIBS)
@@ -136,7 +136,7 @@ eqcheck: $(BUILD)/1_synth.v
 
 eqcheck-placed: $(BUILD)/3_3_repair.odb
 	rm -rf $(BUILD)/eq_placed && mkdir -p $(BUILD)/eq_placed/in
-	$(REFERENCE) -o $(BUILD)/eq_placed/in/ref.v $(RTL) > $(BUILD)/eq_placed/ref.log 2>&1
+	$(call reference,$(BUILD)/eq_placed) > $(BUILD)/eq_placed/ref.log 2>&1
 	EQ_NETLIST=$(BUILD_DIR)/eq_placed/in/placed.v $(LAYOUT) flow/eq_netlist.tcl > $(BUILD)/eq_placed/netlist.log 2>&1
 	cp -r $(BUILD)/1_synth_stages $(BUILD)/eq_placed/in/stages
 	$(EQUIVALENCE_JOB) $(BUILD)/eq_placed/job.yaml placed.v "scan_en: 0, scan_mode: 0" $(EQ_LIBS)
