@@ -54,7 +54,7 @@ run = $(1) > $(BUILD)/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(2).log; $(call su
 
 .DELETE_ON_ERROR:
 .PHONY: all flow layout gds pictures stack check-stack check-stack-case synth floorplan place cts \
-        route eqcheck eqcheck-placed check-tools check-floorplan check-floorplan-case signoff signoff-early ci \
+        route equivalence equivalence-placed check-tools check-floorplan check-floorplan-case signoff signoff-early ci \
         picture clean-flow FORCE
 all: gds pictures
 flow: $(BUILD)/3_3_repair.def
@@ -126,7 +126,7 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds $(BUILD)/6_final.def
 # equivalence with the RTL: the synthesized netlist, and the placed one in functional mode,
 # where the scan controls are low and the scan outputs read 0 as the RTL ties them
 EQ_LIBS := $(SLOW_LIBS) $(MACRO_LIBS)
-eqcheck: $(BUILD)/1_synth.v
+equivalence: $(BUILD)/1_synth.v
 	rm -rf $(BUILD)/eq_synth && mkdir -p $(BUILD)/eq_synth/in
 	$(call reference,$(BUILD)/eq_synth) > $(BUILD)/eq_synth/ref.log 2>&1
 	cp $(BUILD)/1_synth.v $(BUILD)/eq_synth/in/
@@ -135,7 +135,7 @@ eqcheck: $(BUILD)/1_synth.v
 	cd $$(realpath $(BUILD)/eq_synth) && $(EQUIVALENCE) job.yaml > run.log 2>&1 || { tail -n 5 run.log; false; }
 	tail -n 1 $(BUILD)/eq_synth/run.log
 
-eqcheck-placed: $(BUILD)/3_3_repair.odb
+equivalence-placed: $(BUILD)/3_3_repair.odb
 	rm -rf $(BUILD)/eq_placed && mkdir -p $(BUILD)/eq_placed/in
 	$(call reference,$(BUILD)/eq_placed) > $(BUILD)/eq_placed/ref.log 2>&1
 	EQ_NETLIST=$(BUILD_DIR)/eq_placed/in/placed.v $(LAYOUT) flow/eq_netlist.tcl > $(BUILD)/eq_placed/netlist.log 2>&1
@@ -178,13 +178,13 @@ signoff: gds views
 	exit $$status
 
 # continuous integration: sign-off's function checks, the flow through placement with its
-# checks, equivalence of the synthesized netlist (a listed miss in signoff/pending passes), and
-# sign-off's early check on the placed DEF
+# checks, equivalence of the synthesized and the placed netlist with the RTL (only a proof
+# passes), and sign-off's early check on the placed DEF
 ci:
 	signoff run signoff/dce.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 	$(MAKE) check-stack check-stack-case
 	$(MAKE) flow check-floorplan check-floorplan-case
-	$(MAKE) eqcheck || grep -q "^eqcheck " signoff/pending
+	$(MAKE) equivalence equivalence-placed
 	signoff run signoff/dce.toml --early $(BUILD)/3_3_repair.def -j 8 --out build/signoff/ci.early
 
 clean-flow:
