@@ -7,7 +7,7 @@ proc hook_after_load {} {
 
 # repair on extracted wires after detailed routing, with its own rerouting of the changed nets
 proc hook_after_route {} {
-    repair_routed_timing -hold_margin 5 \
+    repair_routed_timing -hold_margin 15 \
         -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
         -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
     detailed_route -check_only -output_drc $::build/5_2_route_drc.rpt
