@@ -367,8 +367,12 @@ keeps this outline.
 The eight macros stand in one row along the south edge, in data-flow order.
 The back-pointer banks come first, stacked two high in two columns whose pin
 edges face a shared logic channel. The four table ways follow as two facing
-pairs, each pair mirrored so that its pin edges face a channel of about
-18 um. The capture flip-flops and forwarding multiplexers of each way sit in
+pairs, each pair mirrored so that its pin edges face a channel. The row
+leaves about 40 um of the core width free, which the three channels share,
+so each is about 31 um wide. Left as a strip at the east edge, that width
+held no cells (run first-pass), while in the channels it gives the logic
+beside the macros' pins room and shortens its wires (runs bal4 and bal6).
+The capture flip-flops and forwarding multiplexers of each way sit in
 that channel, so the 128-bit read buses stay short and run on M2 to M5 beside
 the macros. The corridor north of the macros holds the logic: from west to
 east the queue and issue logic, the back-pointer logic, the match, use-order

@@ -134,9 +134,9 @@ estimate_parasitics -placement
 
 # setup at the slow corner, hold at the slow and the fast one
 repair_design
-repair_timing -setup -setup_margin 40
-repair_timing -hold -hold_margin 10 -setup_margin 40
-repair_shift_hold 10
+repair_timing -setup -setup_margin 90
+repair_timing -hold -hold_margin 20 -setup_margin 90
+repair_shift_hold 20
 detailed_placement
 check_placement
 

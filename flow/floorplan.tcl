@@ -62,10 +62,10 @@ set step 0.432
 set row_width [expr {6 * $macro_width + 3 * $channel + 2 * $back_gap}]
 set spare [expr {$core_width - $row_width}]
 if {$spare < 0} { error "macro row of $row_width um does not fit a core of $core_width um" }
-if {$spare < 16.0} {
-    # too little for a tapped strip at the east edge, so the channels take it
-    set channel [expr {$channel + $spare / 3.0}]
-}
+# the channels share the width that the row leaves, one step less each for the rounding of the
+# places; left as a strip at the east edge, it held no cells, while the channels hold the logic
+# next to the macros' pins
+set channel [expr {$channel + (floor($spare / 3.0 / $step) - 1) * $step}]
 proc on_step {x} { expr {ceil($x / $::step - 1e-9) * $::step} }
 set x [on_step $core_x0]
 set y0 $core_y0

@@ -11,8 +11,8 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 40
-repair_timing -hold -hold_margin 10 -setup_margin 40
-repair_shift_hold 10
+repair_timing -hold -hold_margin 20 -setup_margin 40
+repair_shift_hold 20
 detailed_placement
 utl::redirectStringBegin
 global_route -end_incremental -congestion_report_file $build/5_1_grt_congestion_final.rpt

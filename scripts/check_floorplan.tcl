@@ -93,7 +93,7 @@ if {[llength $banks] != 4 || [llength $ways] != 4} {
     foreach {west east} [list [lindex $banks 0] [lindex $banks 2] {*}$ways] {
         set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
         puts [format "figure channel %s to %s %.2f um" [$west getName] [$east getName] $channel]
-        if {$channel < 16.0 || $channel > 24.0} { fail [format "channel of %.2f um is not about 18 um" $channel] }
+        if {$channel < 28.0 || $channel > 34.0} { fail [format "channel of %.2f um is not about 31 um" $channel] }
     }
 }
 
