@@ -248,6 +248,14 @@ module dce_tb;
   logic [31:0] read_first_data;
   bit cfg_reset_driven;
 
+  // transfers taken against responses given or dropped by a register reset
+  int writes_taken;
+  int writes_answered;
+  int writes_dropped;
+  int reads_taken;
+  int reads_answered;
+  int reads_dropped;
+
   // what the monitor saw at the last clk_cfg edge
   event cfg_done;
   bit edge_write_taken;
@@ -705,6 +713,14 @@ module dce_tb;
         fail("AXI ready high during register reset");
       if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
         fail("AXI response during register reset");
+      // The master sees any handshake here as a transfer and waits for its response. The interface
+      // takes none during the reset and drops none taken here, so each one stays owed.
+      take_write = s_axi_awready === 1'b1 && s_axi_wready === 1'b1 && s_axi_awvalid === 1'b1 && s_axi_wvalid === 1'b1;
+      take_read = s_axi_arready === 1'b1 && s_axi_arvalid === 1'b1;
+      edge_write_taken = take_write;
+      edge_read_taken = take_read;
+      writes_taken += take_write;
+      reads_taken += take_read;
       write_pending = 0;
       read_pending = 0;
       write_before = 0;
@@ -736,6 +752,10 @@ module dce_tb;
       edge_read_taken = take_read;
       edge_write_done = write_before && s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1;
       edge_read_done = read_before && s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1;
+      writes_taken += take_write;
+      reads_taken += take_read;
+      writes_answered += edge_write_done;
+      reads_answered += edge_read_done;
       edge_bvalid = s_axi_bvalid === 1'b1;
       edge_read_data = s_axi_rdata;
       // a read in the same cycle as a write sees the old value
@@ -764,6 +784,8 @@ module dce_tb;
       if (cfg_sampled != 0) begin
         registers_to_defaults();
         enable_edge = cyc;
+        writes_dropped += write_pending;
+        reads_dropped += read_pending;
       end
       cfg_sampled = 0;
       write_pending = 0;
@@ -1034,12 +1056,22 @@ module dce_tb;
     wait_running();
   endtask
 
+  function void check_responses();
+    if (writes_taken != writes_answered + writes_dropped)
+      fail($sformatf("%0d writes taken, %0d answered, %0d dropped by a register reset",
+                     writes_taken, writes_answered, writes_dropped));
+    if (reads_taken != reads_answered + reads_dropped)
+      fail($sformatf("%0d reads taken, %0d answered, %0d dropped by a register reset",
+                     reads_taken, reads_answered, reads_dropped));
+  endfunction
+
   task automatic finish_run();
     drain();
     cfg_edge();
     read_all_registers();
     read_all_counters();
     cycles(8);
+    check_responses();
     if (records.size() > 0 && records[0].last < cyc) fail("record updates left over");
     if (latency_count > 0) begin
       if (latency_min != latency_max)
@@ -1327,6 +1359,30 @@ module dce_tb;
     read_all_counters();
     wait_stim(0);
     drain();
+
+    // a write, then a read, offered in the cycle before the edge that first samples the reset
+    cfg_edge();
+    fork
+      axi_write(STEP_ADDITIVE, 3);
+      begin
+        rst_cfg_n <= 0;
+        repeat (3) cfg_edge();
+        rst_cfg_n <= 1;
+      end
+    join
+    read_check(STEP_ADDITIVE);
+    axi_write(RATE_MIN, 60);
+    cfg_edge();
+    fork
+      read_check(RATE_MIN);
+      begin
+        rst_cfg_n <= 0;
+        repeat (3) cfg_edge();
+        rst_cfg_n <= 1;
+      end
+    join
+    check_responses();
+    read_all_registers();
 
     // the defaults are in use
     for (int q = 40; q < 48; q++) send_setup(q, fresh_key(220 + q));
@@ -1905,6 +1961,12 @@ module dce_tb;
     read_ready_next = 0;
     enable_edge = 0;
     cfg_reset_driven = 0;
+    writes_taken = 0;
+    writes_answered = 0;
+    writes_dropped = 0;
+    reads_taken = 0;
+    reads_answered = 0;
+    reads_dropped = 0;
     watchdog_cycles = 60000;
     model = new();
     register_default = '{32'd1, 32'd0, 32'd16383, 32'd41, 32'd2, 32'd20, 32'd5, 32'd4, 32'd4, 32'd6187};
