@@ -525,21 +525,29 @@ and no record is due.
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~
 
-Every ready and valid output of the slave is a flip-flop output, because
-the 1.0 ns budgets on both sides leave no time for a path from pin to pin. A
-write is taken when ``awvalid`` and ``wvalid`` have both been high for a cycle
-outside the register reset and no write response is waiting. ``awready`` and ``wready`` are then high
-together for one cycle, and ``bvalid`` follows in the next cycle and stays
-high until ``bready``. A read is taken when ``arvalid`` has been high for a
-cycle outside the register reset and no read response is waiting. ``arready`` is then high for one cycle,
-and ``rvalid`` with the data follows in the next cycle and stays high until
-``rready``. A register read during a write to it in the same cycle returns
-the old value. The ready and valid outputs are low from the first
-``clk_cfg`` edge at which ``rst_cfg_n`` is sampled low until the first edge
-at which it is sampled high again, so a response that is waiting when the
-reset arrives is dropped. A cycle outside the reset starts at or after that
-edge, so a transfer offered during the reset is taken at the earliest in
-the second cycle after it.
+No input of the slave reaches one of its outputs in the same cycle, because
+the 1.0 ns budgets on both sides leave no time for a path from pin to pin.
+``awready``, ``wready`` and ``arready`` are flip-flop outputs, and ``bvalid``
+and ``rvalid`` are flip-flop outputs gated by the captured register reset.
+
+The slave looks at a valid only at a ``clk_cfg`` edge that samples
+``rst_cfg_n`` high and follows an edge that also sampled it high. When
+``awvalid`` and ``wvalid`` are both high at such an edge and no write
+response is waiting, ``awready`` and ``wready`` are high together for the
+next cycle, which takes the write. ``bvalid`` follows in the cycle after and
+stays high until ``bready``. When ``arvalid`` is high at such an edge and no
+read response is waiting, ``arready`` is high for the next cycle, which
+takes the read, and ``rvalid`` with the data follows in the cycle after and
+stays high until ``rready``. A register read during a write to it in the
+same cycle returns the old value.
+
+Let E be the first edge at which ``rst_cfg_n`` is sampled low, and R the
+first edge after it at which ``rst_cfg_n`` is sampled high. Every ready and
+valid output is low from edge E until edge R, and the ready outputs stay
+low in the cycle after R. A transfer taken at E or earlier whose response
+has not been given by E is dropped, with no response. A transfer that is
+not taken by E, including one first offered in the cycle before E, is taken
+at R + 2 at the earliest.
 
 Resets
 ------
@@ -558,9 +566,10 @@ cycles, and only then raises ``ing_ready`` and ``STATUS.READY``. The
 registers keep their values, and the AXI slave keeps working.
 
 A reset of the registers alone (``rst_cfg_n`` low) returns every register to
-its reset value and holds the AXI ready signals low. The engine keeps running
-and uses the reset values from then on. A write in flight is lost, with no
-response.
+its reset value. The engine keeps running and uses the reset values from
+then on. The AXI slave takes no transfer while it is in reset, and a
+transfer whose response is waiting when the reset arrives is lost, with no
+response. The cycles are given in the section on the AXI4-Lite slave.
 
 Both resets together do both.
 

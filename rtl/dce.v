@@ -49,6 +49,7 @@ module dce #(
 
     // resets
     wire cfg_reset;
+    wire cfg_reset_pin;
     wire core_reset_early;
     wire core_reset;
 
@@ -58,6 +59,7 @@ module dce #(
         .rst_core_n(rst_core_n),
         .rst_cfg_n(rst_cfg_n),
         .cfg_reset(cfg_reset),
+        .cfg_reset_pin(cfg_reset_pin),
         .core_reset_early(core_reset_early),
         .core_reset(core_reset)
     );
@@ -78,6 +80,7 @@ module dce #(
     dce_regs u_regs (
         .clock(clk_cfg),
         .reset(cfg_reset),
+        .reset_pin(cfg_reset_pin),
         .test_enable(scan_en),
         .s_axi_awvalid(s_axi_awvalid),
         .s_axi_awready(s_axi_awready),

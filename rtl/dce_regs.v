@@ -1,6 +1,7 @@
 module dce_regs (
     input clock,
     input reset,
+    input reset_pin,
     input test_enable,
     input s_axi_awvalid,
     output s_axi_awready,
@@ -44,15 +45,18 @@ module dce_regs (
     // handshakes
     // ready is registered one cycle after the valids are seen, since the 1.0 ns
     // budgets on both sides leave no time for a path from pin to pin
+    // The ready flops also clear on the reset pin as sampled at this edge, because the registered
+    // reset reaches them one edge late and a ready raised at the first edge of a reset would take
+    // a transfer in reset.
     always @(posedge clock) begin
-        if (reset)
+        if (reset | reset_pin)
             write_ready <= 1'b0;
         else
             write_ready <= s_axi_awvalid & s_axi_wvalid & ~write_pending & ~write_ready;
     end
 
     always @(posedge clock) begin
-        if (reset)
+        if (reset | reset_pin)
             read_ready <= 1'b0;
         else
             read_ready <= s_axi_arvalid & ~read_pending & ~read_ready;

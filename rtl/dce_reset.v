@@ -4,6 +4,7 @@ module dce_reset (
     input rst_core_n,
     input rst_cfg_n,
     output cfg_reset,
+    output cfg_reset_pin,
     output core_reset_early,
     output core_reset
 );
@@ -25,6 +26,7 @@ module dce_reset (
     end
 
     assign cfg_reset = cfg_capture;
+    assign cfg_reset_pin = ~rst_cfg_n;
     assign core_reset_early = core_capture;
     assign core_reset = core_stage;
 
