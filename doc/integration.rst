@@ -238,7 +238,8 @@ Resets
 
 Both resets are active low and synchronous. Each is sampled at a rising edge
 of ``clk_cfg``, with the 1.0 ns input delay above, into a flip-flop beside its
-pin, so both clocks must run while a reset is asserted. The two resets are
+pin, so both clocks must run while a reset is asserted. ``rst_cfg_n`` also
+clears the AXI ready flip-flops at the same edge. The two resets are
 independent and may be released in either order. The registers' reset values
 are the engine's defaults, so an engine that leaves reset before the
 registers works with those values until they are written.

@@ -22,7 +22,10 @@ timed paths (parameters into the engine, counters and status into the read
 multiplexer, the engine reset), so the block has no synchronizer.
 
 Both resets are synchronous and timed on ``clk_cfg``. Each is first captured
-in a ``clk_cfg`` flip-flop next to its pin. The captured ``rst_core_n`` then
+in a ``clk_cfg`` flip-flop next to its pin. ``rst_cfg_n`` also clears the AXI
+ready flip-flops directly, at the edge that first samples it low, because the
+captured reset reaches them one edge late and a ready raised at that edge
+would take a transfer while the registers are in reset. The captured ``rst_core_n`` then
 passes to a ``clk_core`` flip-flop over a full 1.111 ns path, because a direct
 capture in ``clk_core`` would leave under 100 ps after the 1.0 ns input delay.
 Every flip-flop has a synchronous reset or none, since no ASAP7 scan
