@@ -13,12 +13,12 @@ proc hook_after_route {} {
     detailed_route -check_only -output_drc $::build/5_2_route_drc.rpt
 }
 
-# overflow and edges short of tracks after the last global route, from its log: an incremental
-# route that stored no markers (GRT-1279) ended clean and left the first route's in its report,
-# and edges over the adjusted capacity that all have free tracks (GRT-9010) are none short
-proc hook_route_overflow {log overflow} {
-    if {[regexp {stored no congestion markers} $log]} { return {0 0} }
-    if {[regexp {exceed the adjusted capacity by \d+ tracks; all have free tracks} $log]} { return [list $overflow 0] }
-    if {$overflow == 0 && ![regexp {exceed the adjusted capacity} $log]} { return {0 0} }
-    return [list $overflow $overflow]
+# overflow and edges short of tracks of a global route, from its log: the total of the final
+# congestion table counts tracks over the adjusted capacity, and the last overflow line
+# (GRT-9038) the edges that have no free track left
+proc hook_route_overflow {log} {
+    set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ / +\d+ / +(\d+)\s*$} $log]
+    set shorts [regexp -all -inline {(\d+) edges short of tracks} $log]
+    if {![llength $totals] || ![llength $shorts]} { error "the global route's log has no overflow figures" }
+    list [lindex $totals end] [lindex $shorts end]
 }
