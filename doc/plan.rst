@@ -5,8 +5,8 @@ The destination congestion engine (``dce``) keeps one congestion record per
 destination for the four 400G ports of the NIC. Every queue pair (QP) that
 sends to a destination shares that record, so flows to one endpoint back off
 together and a new flow starts at the rate already learned. The block is one
-flat level named ``dce`` in ASAP7 on a seven-metal stack, with about 50,000
-standard-cell instances and eight SRAM macros. Its ports, commands, rate rules
+flat level named ``dce`` in ASAP7 on a seven-metal stack, with about 25,600
+synthesized standard cells and eight SRAM macros. Its ports, commands, rate rules
 and registers are specified in the interface document. This plan describes
 how they are built.
 
@@ -313,8 +313,13 @@ Main sizes
    * - QPs
      - 4,096
    * - Queue
-     - ``INGRESS_DEPTH`` entries of 90 bits: 20, the allowed depth nearest
-       the planned cell count (16 planned, 8 to 20 allowed)
+     - ``INGRESS_DEPTH`` entries of 90 bits: 20, the largest allowed depth
+       (16 planned, 8 to 20 allowed), nearest the first planned size
+   * - Synthesized cells
+     - 25,597 at full function, before scan, the tree and repair; the limits
+       allow 52,000, twice this size. The first plan of about 50,000 cells
+       was not met by any allowed queue depth (26,615 cells at 20 entries and
+       25,161 at 8 in the first synthesis), and nothing was added to reach it
    * - Use-order state
      - 1,536 flip-flops
    * - Due bits

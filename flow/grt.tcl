@@ -14,12 +14,16 @@ repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 20 -setup_margin 40
 repair_shift_hold 20
 detailed_placement
+global_route -end_incremental
+
+# a whole route of the repaired placement gives the guides and the overflow that detailed
+# routing starts from, since the incremental update does not report its overflow
 utl::redirectStringBegin
-global_route -end_incremental -congestion_report_file $build/5_1_grt_congestion_final.rpt
+global_route -congestion_iterations 100 -congestion_report_file $build/5_1_grt_congestion_final.rpt -verbose
 set log [utl::redirectStringEnd]
 puts -nonewline $log
 
-# overflow that the last route left: the sum over the congested edges of its report
+# overflow that the route left: the sum over the congested edges of its report
 set overflow 0
 set channel [open $build/5_1_grt_congestion_final.rpt]
 foreach {match count} [regexp -all -inline {congestion:(\d+)} [read $channel]] {
@@ -27,11 +31,10 @@ foreach {match count} [regexp -all -inline {congestion:(\d+)} [read $channel]] {
 }
 close $channel
 
-# edges short of real tracks: the router can tell where edges over the adjusted capacity still
-# have free tracks, and where the report holds only an earlier route's markers; without it every
-# edge over counts
+# edges short of real tracks: the router tells apart edges over the adjusted capacity that
+# still have free tracks, and without it every edge over counts
 set short $overflow
-if {[info procs hook_route_overflow] ne ""} { lassign [hook_route_overflow $log $overflow] overflow short }
+if {[info procs hook_route_overflow] ne ""} { lassign [hook_route_overflow $log] overflow short }
 estimate_parasitics -global_routing
 check_placement
 
