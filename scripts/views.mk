@@ -10,7 +10,7 @@ VIEW_FILES := $(VIEWS)/dce.gds $(VIEWS)/dce.lef $(VIEW_MODELS) $(VIEWS)/dce.v $(
     $(VIEWS)/dce.spef $(VIEWS)/dce_func.sdc $(VIEWS)/dce_shift.sdc $(VIEWS)/tech_7m.lef
 
 # a view's log stays beside it, its result lines show, and its tail shows when it fails
-view_run = mkdir -p $(VIEWS); { $(1); } > $(VIEWS)/$(2).log 2>&1 || { tail -n 20 $(VIEWS)/$(2).log; false; }; \
+view_run = mkdir -p $(VIEWS); { $(1); } > $(VIEWS)/$(2).log 2>&1 || { tail -n 20 $(VIEWS)/$(2).log; exit 1; }; \
     grep -E "^(FIGURE|PASS|FAIL|abstract|netlist|model) " $(VIEWS)/$(2).log || true
 
 # on a bad input a check must fail for the reason given
