@@ -88,12 +88,12 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth
 	$(call run,$(SYNTHESIZE) $(BUILD) $(SDC_FUNC) $(RTL),1_synth)
 	grep -E "FLOW-040|^cells|^registers|^area|^worst" $(BUILD)/1_synth.log
 
-# layout stages: NAME, script, stage before, its output
+# layout stages: NAME, script, stage before, its output, other scripts that it sources
 LOAD := flow/load.tcl flow/checks.tcl $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT) $(STAMPS)/stack
 LAYOUT_SETTINGS := $(LAYOUT) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS) $(CELL_LEFS) $(MACRO_LEFS) $(PLACE_DONT_USE)
 define stage
 $$(STAMPS)/$(1): $$(STAMPS)/$(3) $$(STAMPS)/stack FORCE
-	$$(call stamp,$$(STAMPS)/$(3) $(2) $$(LOAD),$$(LAYOUT_SETTINGS))
+	$$(call stamp,$$(STAMPS)/$(3) $(2) $(5) $$(LOAD),$$(LAYOUT_SETTINGS))
 $$(BUILD)/$(1).odb $$(BUILD)/$(1).def &: $$(STAMPS)/$(1) $(4) $$(STACK)/tech_7m.lef
 	$$(call run,$$(LAYOUT) $(2),$(1))
 	grep -E "^(outline|scan chain|corner|summary)" $$(BUILD)/$(1).log || true
@@ -105,7 +105,7 @@ $(eval $(call stage,2_3_power,flow/power.tcl,2_2_scan_swap,$(BUILD)/2_2_scan_swa
 $(eval $(call stage,3_1_place,flow/place.tcl,2_3_power,$(BUILD)/2_3_power.odb))
 $(eval $(call stage,3_2_scan_stitch,flow/scan_stitch.tcl,3_1_place,$(BUILD)/3_1_place.odb))
 $(eval $(call stage,3_3_repair,flow/repair.tcl,3_2_scan_stitch,$(BUILD)/3_2_scan_stitch.odb))
-$(eval $(call stage,4_1_cts,flow/cts.tcl,3_3_repair,$(BUILD)/3_3_repair.odb))
+$(eval $(call stage,4_1_cts,flow/cts.tcl,3_3_repair,$(BUILD)/3_3_repair.odb,flow/scan_enable.tcl))
 $(eval $(call stage,5_1_grt,flow/grt.tcl,4_1_cts,$(BUILD)/4_1_cts.odb))
 $(eval $(call stage,5_2_route,flow/drt.tcl,5_1_grt,$(BUILD)/5_1_grt.odb))
 $(eval $(call stage,6_final,flow/fill.tcl,5_2_route,$(BUILD)/5_2_route.odb))

@@ -35,7 +35,7 @@ proc drive_groups {net groups master level} {
         set y [expr {round([::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group])}]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set branch [odb::dbNet_create $block $name]
+        set branch [odb::dbNet_create $block scan_en_net_l${level}_$index]
         foreach load $group {
             set iterm [lindex $load 0]
             $iterm disconnect
