@@ -9,7 +9,7 @@ in the interface document, and its construction in the design plan.
 
 Unless a figure names another run, it was measured by ``make views
 own-figures own-straps own-scan`` on the final layout built from commit
-9a46a21, which is not signed off. Figures that rest on the typical-only SRAM
+c692dab, the layout of run ``closure``. Figures that rest on the typical-only SRAM
 view are estimates and are marked so.
 
 Outline and pins
@@ -43,7 +43,7 @@ pin is a shape of 0.024 x 0.084 um at the die edge.
      - north
      - M5
      - 1
-     - x = 99.660
+     - x = 105.708
    * - ``clk_cfg``
      - north
      - M5
@@ -53,7 +53,7 @@ pin is a shape of 0.024 x 0.084 um at the die edge.
      - north
      - M5
      - 2
-     - x = 107.436 and 138.348
+     - x = 124.236 and 164.556
    * - ``s_axi_*``
      - north
      - M5
@@ -75,8 +75,8 @@ Supply pins and tracks
 ----------------------
 
 ``VDD`` and ``VSS`` are the block's M7 straps. Each rail has ten straps of
-0.544 um, 21.6 um apart, which run north to south from y = 2.151 to
-y = 126.909 um. The ``VDD`` straps are centred at x = 4.896 + 21.6 k um and
+0.544 um, 21.6 um apart, which run north to south over the whole die, from
+y = 0 to y = 129.060 um. The ``VDD`` straps are centred at x = 4.896 + 21.6 k um and
 the ``VSS`` straps 0.736 um to the west of them (k = 0 to 9).
 
 The block's straps take 144 of the 2,017 M6 tracks (7.14%) and 200 of the
@@ -133,43 +133,44 @@ each through a buffer of its own, and are listed apart.
    * - ``clk_core``
      - SS
      - 7,238
-     - 221.5
-     - 193.1
-     - 233.9
-     - 40.8
-     - 130.7 to 240.3
+     - 215.1
+     - 197.0
+     - 233.6
+     - 36.6
+     - 102.3 to 232.1
    * - ``clk_core``
      - FF
      - 7,238
-     - 129.6
-     - 113.6
-     - 140.7
-     - 27.1
-     - 83.2 to 140.1
+     - 125.1
+     - 110.3
+     - 141.3
+     - 31.0
+     - 65.5 to 131.8
    * - ``clk_cfg``
      - SS
      - 131
-     - 142.0
-     - 139.5
-     - 145.3
-     - 5.8
+     - 216.1
+     - 190.3
+     - 219.2
+     - 28.9
      -
    * - ``clk_cfg``
      - FF
      - 131
-     - 80.8
-     - 78.9
-     - 84.7
-     - 5.7
+     - 124.4
+     - 111.4
+     - 126.7
+     - 15.3
      -
 
-Inside the block ``clk_core`` therefore reaches its flip-flops about 80 ps
-after ``clk_cfg`` at SS and 49 ps after it at FF. Both trees and this offset
+The root of ``clk_cfg`` is delayed inside the block by four buffers, so that
+both trees reach their flip-flops at the same mean latency (within 1 ps at SS
+and FF), because every parameter register feeds the engine's pipeline. Both trees and this offset
 are timed inside the block. The timing models carry each tree as a clock
 tree path from its pin, written with the 5% late derate in force. At zero
-input slew that path is 238.2 ps for ``clk_core`` and 135.7 ps for
-``clk_cfg`` at SS, 176.8 and 99.8 ps at TT, and 145.0 and 80.2 ps at FF. The clock pins load
-the top with 4.87 fF (``clk_core``) and 9.87 fF (``clk_cfg``) at SS.
+input slew that path is 235.4 ps for ``clk_core`` and 219.4 ps for
+``clk_cfg`` at SS, 176.3 and 157.7 ps at TT, and 144.6 and 124.5 ps at FF. The clock pins load
+the top with 5.49 fF (``clk_core``) and 8.74 fF (``clk_cfg``) at SS.
 
 Port budgets and loads
 ----------------------
@@ -292,8 +293,8 @@ Their Liberty view is typical only and serves every corner, with a 10% derate
 in the block's constraints. These figures rest on it and are estimates:
 
 * every path through an SRAM, which in the timing models counts only towards
-  the minimum period of ``clk_core`` (1,105.0 ps at SS, 791.8 ps at TT and
-  670.1 ps at FF, against 1,111 ps),
+  the minimum period of ``clk_core`` (1,000.4 ps at SS, 722.8 ps at TT and
+  600.3 ps at FF, against 1,111 ps),
 * the block's power and IR drop, which take 3 mW for each 256x128 macro and
   2 mW for each 256x64 macro, as the specification states.
 
@@ -311,14 +312,14 @@ derate (10% on the SRAMs), and the minimum periods include the 30 ps setup
 uncertainty. A top that derates the models' arcs again counts that variation
 twice on them, which errs on the safe side. The models carry no arc for the
 scan ports, the 29 inputs that the engine does not read, or the two response
-bits that stay 0. Their area (13,554.4 um2) is not the outline's, which the
+bits that stay 0. Their area (13,673.0 um2) is not the outline's, which the
 abstract gives.
 
 Supply drop
 -----------
 
 The block's sign-off limit is a static drop of 3% on each rail, measured from
-its M7 pins. Run ``first-pass`` (commit 04859e6) measured 0.96% at the
+its M7 pins. Run ``closure`` (commit c692dab) measured 1.00% (VSS, 0.99% on VDD) at the
 workload's power, with the supply ideal along
 every M7 pin. This is an estimate, since it takes the SRAM powers above. Drops
 at the two levels add, so the top must hold its own drop up to the block's M7
@@ -387,7 +388,7 @@ After a layout change, ``make views-update`` copies the abstract and the
 timing models into ``views/`` to be committed. Sign-off's ``rebuilt`` check
 fails while the committed files differ from the ones just built. The clock
 figures above come from ``make own-figures``, which also prints the core
-utilization (54.8% on this layout).
+utilization (55.3% on this layout).
 
 Not checked here: the abstract and models in a top-level run, flat timing of
 the block inside a top, and timing models of the shift mode, which the block

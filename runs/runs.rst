@@ -3,7 +3,9 @@ Runs
 
 Each row is one layout run. Slack is in ps at SS (setup) and at the worst
 corner (hold), area is the standard-cell area in um2 without fill. A run
-that decided something has its own record in the folder of its name.
+that decided something has its own record in the folder of its name; the
+trials ``scan1`` and ``bal1`` to ``bal6`` share the record
+``closure-setup``. Their area is the flow's final cell area less the macros.
 
 .. list-table::
    :header-rows: 1
@@ -35,3 +37,66 @@ that decided something has its own record in the folder of its name.
      - 0
      - 0
      - 5,299
+   * - ``scan1``
+     - 04859e6 with the scan-enable tree
+     - GDS, slack and electrical
+     - +42.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 5,362
+   * - ``bal1``
+     - 3a4b611
+     - GDS, slack and electrical
+     - +65.2
+     - 0
+     - +10.3
+     - 1
+     - 0
+     - 5,300
+   * - ``bal2``
+     - 83bec3d with 90 ps of setup kept
+     - GDS, slack and electrical
+     - +105.9
+     - 0
+     - +10.0
+     - 1
+     - 0
+     - 5,364
+   * - ``bal3``
+     - bal2 with useful skew
+     - global route, stopped
+     - not timed
+     -
+     -
+     - 5 (stale count)
+     - not routed
+     -
+   * - ``bal4``
+     - bal2 with wider channels
+     - GDS, slack and electrical
+     - +118.0
+     - 0
+     - +10.5
+     - 1
+     - 0
+     - 5,264
+   * - ``bal5``
+     - bal2 with 20 ps of hold kept
+     - GDS, slack and electrical
+     - +104.2
+     - 0
+     - +16.5
+     - 1
+     - 0
+     - 5,469
+   * - ``bal6``
+     - bal4 and bal5 together
+     - GDS, slack and electrical
+     - +118.4
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 5,386

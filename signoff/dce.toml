@@ -1,10 +1,10 @@
 include = "signoff/dce.limits.toml"
 design = "design.json"
+related_clocks = [["clk_core", "clk_cfg"]]
 
 # the layout's build folder; a trial layout is judged with -D flow=FOLDER
 [vars]
 flow = "build/flow"
-related_clocks = [["clk_core", "clk_cfg"]]
 
 # the seven-metal technology LEF that the flow derives, then the kit's cells
 [platform]
