@@ -100,3 +100,12 @@ trials ``scan1`` and ``bal1`` to ``bal6`` share the record
      - 0
      - 0
      - 5,386
+   * - ``closure``
+     - 70b718c
+     - GDS and full sign-off
+     - +124.9
+     - 0
+     - +17.0
+     - 1
+     - 0
+     - 5,417
