@@ -71,5 +71,7 @@ check passed, and both equivalence checks ended in a proof. ``make views``
 rebuilt the abstract and the timing models, which sign-off's ``rebuilt``
 check found equal to the committed ones.
 
-Not checked in this run: DRC on 218 of the 273 windows; the draws of other
-seeds are listed below.
+DRC ran on 55 of the 273 windows in this run. Two more draws on the same
+layout (``signoff run signoff/dce.toml --only drc --seed 2`` and ``--seed 3``)
+passed with no violation each; their windows may repeat, so at most 165 of
+the 273 windows were checked, and the rest were not.

@@ -51,8 +51,9 @@ largest allowed depth. The first plan of about 50,000 cells was not met by any
 allowed depth, and nothing was added to reach a size.
 
 Open items and known weaknesses:
-- DRC ran on 55 of the die's 273 windows in run `closure` (the command's
-  sample); other draws are listed in `runs/closure`.
+- DRC ran on three draws of 55 of the die's 273 windows (run `closure` and
+  seeds 2 and 3 on its layout), with no violation; at most 165 windows were
+  checked, and the rest were not.
 - Mutant survivors 90 and 92 have no effect at the ports under legal inputs;
   the argument stands in `tests/bench/notes.rst`, with the bench's other
   known weaknesses.
