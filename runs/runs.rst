@@ -109,3 +109,12 @@ trials ``scan1`` and ``bal1`` to ``bal6`` share the record
      - 1
      - 0
      - 5,417
+   * - ``release``
+     - e9ee516 (``v1.0``)
+     - GDS, full sign-off and --release, clean checkout
+     - +124.9
+     - 0
+     - +17.0
+     - 1
+     - 0
+     - 5,417

@@ -14,6 +14,10 @@ timing.
 
 ## Status
 
+Release 1.0 is tag `v1.0` (commit e9ee516): from a clean checkout,
+`make signoff` and `signoff run signoff/dce.toml --release` both gave SIGNOFF
+PASS at `dce`, with every own check passing (run `release`).
+
 The design is **signed off**: run `closure` at commit 70b718c gave SIGNOFF
 PASS at `dce` with every check of the sign-off command passing or not
 applicable, and every project check passed on the same layout. The figures
