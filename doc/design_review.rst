@@ -6,7 +6,8 @@ were given only the requirements and the plan. The first review (rows R1 to
 R10) read the first plan, the second (rows S1 to S5) read the same plan for
 the cases that it had missed, and the third (rows D1 to D7) read this
 project's plan and interface after the first two sets of fixes. Rows E1 to
-E3 were found while the plan was written. Each row gives the failing case,
+E3 were found while the plan was written, and row E4 by a testbench case
+written after RTL freeze, which changed the RTL for it. Each row gives the failing case,
 its severity, the fix and the testbench run or layout run that shows the
 fix. Runs named here are the ``+test=`` runs of the testbench.
 
@@ -208,3 +209,12 @@ fix. Runs named here are the ``+test=`` runs of the testbench.
      - minor
      - Every ready and valid output of the slave is a flip-flop.
      - ``registers``
+   * - E4
+     - A write or read offered in the cycle before the first edge that
+       samples ``rst_cfg_n`` low raises its ready at that edge, because the
+       ready flip-flops see the captured reset one edge late, so the slave
+       takes a transfer in reset and never answers it.
+     - serious
+     - The ready flip-flops also clear on ``rst_cfg_n`` as sampled at that
+       edge.
+     - ``cfg_reset``
