@@ -9,12 +9,19 @@ set libs [lrange $argv 3 end]
 # A finding that leaves a value open turns golden_x to dont_care, where the netlist may take any
 # value, so each one is read and listed here and any other stops the job. The queue's follow pointer
 # has five bits for 20 entries, and the head load reads past the end of entry_word only in states
-# that no reset reaches.
+# that no reset reaches. Each entry is a pattern on the finding with its file's folder and line left
+# out, so that it names the read and not where an edit of the file puts it.
 set reviewed {
     {x Index in dce}
-    {warning rtl/dce_ingress_queue.v:133: this read of entry_word can pass the end of [0:19]: simulation gives x there, the netlist any value, another synthesis another one (use 2^n entries, or --undefined)}
+    {warning dce_ingress_queue.v:#: this read of entry_word can pass the end of [0:19]: simulation gives x there, the netlist any value, another synthesis another one (use 2^n entries, or --undefined)}
 }
 set names {wire memory module file box}
+
+# a finding as its entry is written: the source file without its folder, the line as #
+proc finding_key {line} {
+    regsub {^(\S+) (?:\S*/)?([^/\s:]+\.s?v):\d+:} $line {\1 \2:#:} key
+    return $key
+}
 
 set findings [file join [file dirname $job] ref.findings]
 if {![file exists $findings]} { error "no findings of the reference at $findings" }
@@ -23,7 +30,7 @@ set open_values 0
 foreach line [split [string trimright [read $channel] \n] \n] {
     set kind [lindex [split $line] 0]
     if {$kind in $names} { continue }
-    set index [lsearch -exact $reviewed $line]
+    set index [lsearch -exact $reviewed [finding_key $line]]
     if {$index < 0} { error "finding not reviewed: $line" }
     set reviewed [lreplace $reviewed $index $index]
     if {$kind eq "x"} { incr open_values }

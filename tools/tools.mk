@@ -1,8 +1,9 @@
 # command lines of the synthesis, layout and equivalence tools
 SYNTHESIZE = gatesyn tools/synth.tcl
-# reference FOLDER: the RTL as the equivalence check's golden under FOLDER/in, its findings beside
+# reference FOLDER [RTL]: the RTL (the design's unless given) as the equivalence check's golden
+# under FOLDER/in, its findings beside
 reference = gatesyn ref --top dce $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-    -o $(1)/in/ref.v --findings $(1)/ref.findings $(RTL)
+    -o $(1)/in/ref.v --findings $(1)/ref.findings $(or $(2),$(RTL))
 LAYOUT = laypnr -threads 8 -no_splash -exit
 EQUIVALENCE = eqcheck --config
 EQUIVALENCE_JOB = tclsh tools/eqcheck_job.tcl
