@@ -177,6 +177,7 @@ Port budgets and loads
 
 Every input and output delay of the block's constraints is given against the
 clock at a register whose latency lies nearest the mean of its tree. The
+hand-off constraints name these registers (see Hand-off constraints). The
 budgets below therefore hold when the logic across the boundary is clocked
 with the block's mean insertion delay, so the top must balance its own tree
 to that latency. The minimum input and output delays are 0 on every
@@ -233,6 +234,99 @@ In the functional mode the scan inputs are held at 0, and their budgets of
 1.0 ns on ``clk_cfg`` do not bind. The egress has no ready, so the pacer must
 take an update in every cycle. The outputs of the timing models are limited
 to 92.16 fF (184.32 fF on ``scan_out``) and 320 ps of slew.
+
+Hand-off constraints
+--------------------
+
+``dce_func.sdc`` and ``dce_shift.sdc`` hold the constraints of each mode as
+sign-off reads them, with the same clocks, uncertainty, case analysis,
+derates, drivers, loads and port budgets, in the same order and with the same
+comments. They stand alone. The block's own constraints take each clock's
+reference register from a procedure of the sign-off command, and the view
+script calls that procedure on the final layout and writes its answer into
+the files as a pin. The hand-off files therefore source no file and use no
+command beyond SDC and Tcl variables. Every port budget names its clock and
+the clock pin of the reference register, for example::
+
+   set_input_delay -clock clk_core -reference_pin [get_pins {u_queue.entry[17].data[47]$_DFF_P_/CLK}] -max 450 $ingress_inputs
+
+The reference registers are resolved at SS on the extracted wires, and both
+modes use the same two. A pin is given rather than a latency value because
+the arrival at a pin follows the tree at every corner, while a value would
+hold at one corner only. The table gives the arrival at each reference pin,
+midway between the early and late arrival with the 5% derates of the
+constraints in force, beside the mean of the tree as sign-off finds it. The
+figures come from ``make views`` on the final layout in ``build/flow``, built
+from the inputs of commit c692dab.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference pin
+     - SS arrival (ps)
+     - SS tree mean (ps)
+     - FF arrival (ps)
+     - FF tree mean (ps)
+   * - ``clk_core``
+     - ``u_queue.entry[17].data[47]$_DFF_P_/CLK``
+     - 215.5
+     - 215.5
+     - 130.8
+     - 125.3
+   * - ``clk_cfg``
+     - ``u_regs.read_data[0]$_DFF_P_/CLK``
+     - 216.5
+     - 216.4
+     - 123.1
+     - 124.5
+
+Sign-off picks the reference register again at each corner, and takes other
+registers at FF. With the SS registers kept, the worst hold slack at FF is
+unchanged (17.9 ps in both modes), but the worst slack of a port path at FF
+differs from sign-off's by up to 7.2 ps in setup (inputs in ``func``) and
+9.4 ps in hold (outputs in ``shift``).
+
+To time the block alone, read the logic netlist ``dce.v``, the parasitics
+``dce.spef`` and the ASAP7 Liberty of one corner with the SRAM views, then
+the constraints of the mode, and propagate both clocks
+(``set_propagated_clock [all_clocks]``), which the constraints leave to the
+session as sign-off does. With ideal clocks the latency and skew of the trees
+drop out of every path, and no slack describes the layout. The files name the
+block's own ports and pins, so they apply with ``dce`` as the current design.
+At the top, the block is timed from its timing models and abstract, and the
+port budgets above are the ones that the top's paths to and from the block
+must meet.
+
+``make views`` times each file in this way, at SS and at FF, and compares it
+with the mode's own constraints on the final database. The worst setup and
+hold slack, over all paths and over the paths from the inputs and to the
+outputs, agree within 1 ps at SS, and the worst hold slack agrees at FF. On
+this layout they agree exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - ``func``
+     - SS
+     - 110.6
+     - 37.2
+   * - ``func``
+     - FF
+     -
+     - 17.9
+   * - ``shift``
+     - SS
+     - 6,278.4
+     - 37.2
+   * - ``shift``
+     - FF
+     -
+     - 17.9
 
 Resets
 ------
@@ -328,10 +422,12 @@ pins within the share of the chip's budget that is left above the block's.
 Views
 -----
 
-``make views`` builds every view into ``build/views`` from the final
-database and committed files, and rebuilds the layout first if any of its
-inputs has changed. Each view is checked as it is written, and a failed
-check stops the target. ``make views-cases`` shows each of these checks
+``make views`` builds every view into ``build/views`` from the final layout
+and committed files. The final layout is read from the folder that
+``VIEWS_SOURCE`` names, which must hold ``6_final.odb`` and ``6_final.gds``.
+By default it is ``build/flow``, and the layout is then rebuilt first if any
+of its inputs has changed. Each view is checked as it is written, and a
+failed check stops the target. ``make views-cases`` shows each of these checks
 failing on a bad input.
 
 .. list-table::
@@ -371,18 +467,19 @@ failing on a bad input.
      - every driver with a load is annotated when the models are written
    * - Constraints
      - ``dce_func.sdc``, ``dce_shift.sdc``
-     - copies of the constraints of each mode
-     - none, they are the files that sign-off reads
+     - ``scripts/views/handoff_sdc.tcl``, from the constraints of each mode
+       and the final layout
+     - ``scripts/views/check_handoff_sdc.tcl``: no file, absolute path or
+       command beyond SDC, a clean read on ``dce.v`` and ``dce.spef``, and
+       the worst slack of the mode's own constraints within 1 ps
    * - Technology
      - ``tech_7m.lef``
      - ``scripts/derive_stack.tcl``
      - ``make check-stack``
 
 The platform's extraction rules hold one model, which serves every corner,
-so one SPEF stands for SS, TT and FF. The constraints source the sign-off
-command's port-budget helper, which the top needs as well. The stack
-derivation runs alone as ``tclsh scripts/derive_stack.tcl PLATFORM_DIR
-OUT_DIR``.
+so one SPEF stands for SS, TT and FF. The stack derivation runs alone as
+``tclsh scripts/derive_stack.tcl PLATFORM_DIR OUT_DIR``.
 
 After a layout change, ``make views-update`` copies the abstract and the
 timing models into ``views/`` to be committed. Sign-off's ``rebuilt`` check
@@ -391,5 +488,6 @@ figures above come from ``make own-figures``, which also prints the core
 utilization (55.3% on this layout).
 
 Not checked here: the abstract and models in a top-level run, flat timing of
-the block inside a top, and timing models of the shift mode, which the block
-does not provide.
+the block inside a top, the hand-off constraints in a timer other than the
+layout tool's, and timing models of the shift mode, which the block does not
+provide.

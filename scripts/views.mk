@@ -3,6 +3,12 @@ include tools/views.mk
 
 VIEWS := build/views
 VIEW_CASES := $(VIEWS)/cases
+
+# The views are written from the final layout in VIEWS_SOURCE, a folder with the flow's file names.
+# Every script that the layout tool runs here reads that layout from BUILD_DIR.
+VIEWS_SOURCE ?= $(BUILD)
+view_tool = BUILD_DIR=$(abspath $(VIEWS_SOURCE)) $(VIEWS_LAYOUT)
+
 TT_LIBS := $(call corner_libs,TT)
 VIEW_MODELS := $(VIEWS)/dce_ss.lib $(VIEWS)/dce_tt.lib $(VIEWS)/dce_ff.lib
 VIEW_CLOCK_PORTS := clk_core clk_cfg
@@ -37,16 +43,16 @@ views-update: views
 	cp $(VIEWS)/dce.lef $(VIEW_MODELS) views/
 
 # GDS as signed off, with nothing above M7
-$(VIEWS)/dce.gds: $(BUILD)/6_final.gds scripts/own/gds_layers.py
+$(VIEWS)/dce.gds: $(VIEWS_SOURCE)/6_final.gds scripts/own/gds_layers.py
 	@$(call view_run,$(PYTHON_EXE) scripts/own/gds_layers.py $< $(PLATFORM_DIR)/KLayout/asap7.lyt,check_gds)
 	cp $< $@
 
 # abstract, netlists and parasitics from one reading of the final database
-$(VIEWS)/dce.lef $(VIEWS)/dce.v $(VIEWS)/dce_physical.v $(VIEWS)/dce.spef &: $(BUILD)/6_final.odb \
+$(VIEWS)/dce.lef $(VIEWS)/dce.v $(VIEWS)/dce_physical.v $(VIEWS)/dce.spef &: $(VIEWS_SOURCE)/6_final.odb \
         scripts/views/layout_views.tcl scripts/views/check_abstract.tcl $(STACK)/tech_7m.lef
 	@$(call view_run,VIEWS_DIR=$(abspath $(VIEWS)) VIEW_CLOCK_PORTS="$(VIEW_CLOCK_PORTS)" \
-	    $(VIEWS_LAYOUT) scripts/views/layout_views.tcl,layout_views)
-	@$(call view_run,VIEW_LEF=$(VIEWS)/dce.lef $(VIEWS_LAYOUT) scripts/views/check_abstract.tcl,check_abstract)
+	    $(view_tool) scripts/views/layout_views.tcl,layout_views)
+	@$(call view_run,VIEW_LEF=$(VIEWS)/dce.lef $(view_tool) scripts/views/check_abstract.tcl,check_abstract)
 	$(call logic_only,$(VIEWS)/dce.v)
 
 # Timing models take the functional constraints without a driving cell on any port. One on the
@@ -58,29 +64,46 @@ $(VIEWS)/dce_views.sdc: $(SDC_FUNC)
 
 # one session for each corner, with that corner's libraries alone
 define timing_view
-$$(VIEWS)/dce_$(1).lib: $$(VIEWS)/dce.spef $$(VIEWS)/dce_views.sdc $$(BUILD)/6_final.odb scripts/views/timing_model.tcl
+$$(VIEWS)/dce_$(1).lib: $$(VIEWS)/dce.spef $$(VIEWS)/dce_views.sdc $$(VIEWS_SOURCE)/6_final.odb scripts/views/timing_model.tcl
 	@$$(call view_run,VIEW_CORNER=$(2) VIEW_LIBS="$$($(2)_LIBS) $$(MACRO_LIBS)" VIEW_SDC=$$(VIEWS)/dce_views.sdc \
-	    VIEW_SPEF=$$(VIEWS)/dce.spef VIEWS_DIR=$$(abspath $$(VIEWS)) $$(VIEWS_LAYOUT) scripts/views/timing_model.tcl,timing_model_$(1))
+	    VIEW_SPEF=$$(VIEWS)/dce.spef VIEWS_DIR=$$(abspath $$(VIEWS)) $$(view_tool) scripts/views/timing_model.tcl,timing_model_$(1))
 endef
 $(eval $(call timing_view,ss,SS))
 $(eval $(call timing_view,tt,TT))
 $(eval $(call timing_view,ff,FF))
 
-# constraints of each mode as sign-off reads them, and the seven-metal technology
-$(VIEWS)/dce_%.sdc: constraints/dce_%.sdc
-	mkdir -p $(VIEWS)
-	cp $< $@
+# The hand-off constraints of a mode are its own, with the helper's reference pins resolved on the
+# final layout at SS, where the setup budgets bind. Each is checked in a fresh session on the
+# hand-off netlist and parasitics against the mode's own constraints on the final database. At FF
+# only hold is compared, because the helper picks another register there.
+handoff_corner = VIEW_CORNER=$(1) VIEW_LIBS="$($(1)_LIBS) $(MACRO_LIBS)" VIEW_SPEF=$(VIEWS)/dce.spef
+project_slack = $(call handoff_corner,$(2)) VIEW_MODE=$(1) VIEW_SDC=constraints/dce_$(1).sdc \
+    VIEW_SLACK=$(VIEWS)/dce_$(1)_$(2).slack $(view_tool) scripts/views/project_slack.tcl
+check_handoff = $(call handoff_corner,$(2)) VIEW_MODE=$(1) VIEW_SDC=$(3) VIEW_NETLIST=$(VIEWS)/dce.v \
+    VIEW_SLACK=$(VIEWS)/dce_$(1)_$(2).slack VIEW_COMPARE="$(4)" $(view_tool) scripts/views/check_handoff_sdc.tcl
+SS_COMPARED := setup hold input_setup input_hold output_setup output_hold
+FF_COMPARED := hold
+
+$(VIEWS)/dce_%.sdc: constraints/dce_%.sdc $(VIEWS)/dce.v $(VIEWS)/dce.spef $(VIEWS_SOURCE)/6_final.odb \
+        scripts/views/handoff_sdc.tcl scripts/views/project_slack.tcl scripts/views/check_handoff_sdc.tcl scripts/views/slack.tcl
+	@$(call view_run,$(call handoff_corner,SS) VIEW_SDC=$< VIEW_HANDOFF=$@ $(view_tool) scripts/views/handoff_sdc.tcl,handoff_sdc_$*)
+	@$(call view_run,$(call project_slack,$*,SS),project_slack_$*_ss)
+	@$(call view_run,$(call check_handoff,$*,SS,$@,$(SS_COMPARED)),check_sdc_$*_ss)
+	@$(call view_run,$(call project_slack,$*,FF),project_slack_$*_ff)
+	@$(call view_run,$(call check_handoff,$*,FF,$@,$(FF_COMPARED)),check_sdc_$*_ff)
+
+# the seven-metal technology
 $(VIEWS)/tech_7m.lef: $(STACK)/tech_7m.lef
 	mkdir -p $(VIEWS)
 	cp $< $@
 
 # each check of the views on a bad input
-case_abstract = VIEW_LEF=$(VIEW_CASES)/covered_supply_pins.lef $(VIEWS_LAYOUT) scripts/views/check_abstract.tcl
+case_abstract = VIEW_LEF=$(VIEW_CASES)/covered_supply_pins.lef $(view_tool) scripts/views/check_abstract.tcl
 case_models = python3 scripts/views/check_timing_models.py $(VIEWS)/dce.lef signoff/dce.toml \
     SS:$(VIEWS)/dce_ss.lib:$(lastword $(SS_LIBS)) FF:$(VIEW_CASES)/dce_ff.lib:$(lastword $(FF_LIBS))
 case_parasitics = VIEW_CORNER=SS VIEW_LIBS="$(SS_LIBS) $(MACRO_LIBS)" VIEW_SDC=$(VIEWS)/dce_views.sdc \
-    VIEW_SPEF=$(VIEW_CASES)/one_net.spef VIEWS_DIR=$(abspath $(VIEW_CASES)) $(VIEWS_LAYOUT) scripts/views/timing_model.tcl
-case_input = $(2) $(VIEWS_LAYOUT) tests/cases/views/$(1).tcl > $(VIEW_CASES)/$(1)_input.log 2>&1 || \
+    VIEW_SPEF=$(VIEW_CASES)/one_net.spef VIEWS_DIR=$(abspath $(VIEW_CASES)) $(view_tool) scripts/views/timing_model.tcl
+case_input = $(2) $(view_tool) tests/cases/views/$(1).tcl > $(VIEW_CASES)/$(1)_input.log 2>&1 || \
     { tail -n 5 $(VIEW_CASES)/$(1)_input.log; echo "FAIL the case $(1) could not be made"; false; }
 
 views-cases: $(VIEW_FILES)
@@ -100,3 +123,9 @@ views-cases: $(VIEW_FILES)
 	else \
 	    echo "case physical_netlist fails as it should"; \
 	fi
+	@echo "== case: hand-off constraints that still source the port-budget helper"
+	@$(call case_input,sourced_helper,VIEW_HANDOFF=$(VIEWS)/dce_func.sdc VIEW_CASES=$(abspath $(VIEW_CASES)))
+	@$(call view_fails,$(call check_handoff,func,SS,$(VIEW_CASES)/sourced_helper.sdc,$(SS_COMPARED)),sourced_helper,sources a file: source /opt/signoff/sdc.tcl)
+	@echo "== case: hand-off constraints with the port budgets on the clock edge at the port"
+	@sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $(VIEWS)/dce_func.sdc > $(VIEW_CASES)/port_edge.sdc
+	@$(call view_fails,$(call check_handoff,func,SS,$(VIEW_CASES)/port_edge.sdc,$(SS_COMPARED)),port_edge,more than 1 ps from the project)
