@@ -54,9 +54,9 @@ run = $(1) > $(BUILD)/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(2).log; $(call su
 
 .DELETE_ON_ERROR:
 .PHONY: all flow layout gds pictures stack check-stack check-stack-case synth floorplan place cts \
-        route equivalence equivalence-placed check-tools check-floorplan check-floorplan-case signoff signoff-early ci \
+        route equivalence equivalence-placed equivalence-cases check-tools check-floorplan check-floorplan-case signoff signoff-early ci \
         picture clean-flow FORCE
-all: gds pictures
+all: gds pictures eco
 flow: $(BUILD)/3_3_repair.def
 layout: $(BUILD)/6_final.def
 gds: $(BUILD)/6_final.gds
@@ -144,6 +144,20 @@ equivalence-placed: $(BUILD)/3_3_repair.odb
 	cd $$(realpath $(BUILD)/eq_placed) && $(EQUIVALENCE) job.yaml > run.log 2>&1 || { tail -n 5 run.log; false; }
 	tail -n 1 $(BUILD)/eq_placed/run.log
 
+# The equivalence job names its reviewed findings by file and expression. A listed finding whose
+# line has moved must still pass, and a finding on another expression must stop the job.
+equivalence-cases: $(BUILD)/eq_synth/ref.findings
+	rm -rf $(BUILD)/eq_cases && mkdir -p $(BUILD)/eq_cases/moved $(BUILD)/eq_cases/unlisted
+	sed -E 's/(dce_ingress_queue[.]v):[0-9]+:/\1:999:/' $< > $(BUILD)/eq_cases/moved/ref.findings
+	! cmp -s $< $(BUILD)/eq_cases/moved/ref.findings
+	$(EQUIVALENCE_JOB) $(BUILD)/eq_cases/moved/job.yaml case.v "" $(EQ_LIBS)
+	sed -E 's/read of entry_word/read of entry_copy/' $< > $(BUILD)/eq_cases/unlisted/ref.findings
+	! cmp -s $< $(BUILD)/eq_cases/unlisted/ref.findings
+	! $(EQUIVALENCE_JOB) $(BUILD)/eq_cases/unlisted/job.yaml case.v "" $(EQ_LIBS) > $(BUILD)/eq_cases/unlisted/job.log 2>&1
+	grep "finding not reviewed" $(BUILD)/eq_cases/unlisted/job.log
+$(BUILD)/eq_synth/ref.findings:
+	$(MAKE) --no-print-directory equivalence
+
 # floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/3_3_repair.def
 	$(LAYOUT) scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 || { grep -E "^(FAIL|fail)" $(BUILD)/check_floorplan.log; false; }
@@ -171,23 +185,28 @@ $(eval $(call picture,cts,4_1_cts))
 $(eval $(call picture,routed,6_final))
 picture: pictures
 
-# the full sign-off on the final layout, then the project's own checks; either failing fails
-signoff: gds views
+# the full sign-off of release 1.0 and of the change order on it, then the project's own checks
+# on the change's layout; any failing fails
+signoff: gds eco views
 	status=0; signoff run signoff/dce.toml || status=$$?; \
-	$(MAKE) own-checks || status=1; \
+	signoff run signoff/dce_eco.toml || status=$$?; \
+	$(MAKE) own-eco || status=1; \
 	exit $$status
 
-# continuous integration: sign-off's function checks, the flow through placement with its
-# checks, equivalence of the synthesized and the placed netlist with the RTL (only a proof
+# continuous integration: sign-off's function checks, also on the change order's patched copy,
+# the flow through placement with its checks, equivalence of the synthesized and the placed netlist with the RTL (only a proof
 # passes), and sign-off's early check on the placed DEF
 ci:
 	signoff run signoff/dce.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	$(MAKE) eco-source
+	signoff run signoff/dce_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci.eco
 	$(MAKE) check-stack check-stack-case
 	$(MAKE) flow check-floorplan check-floorplan-case
-	$(MAKE) equivalence equivalence-placed
+	$(MAKE) equivalence equivalence-placed equivalence-cases
 	signoff run signoff/dce.toml --early $(BUILD)/3_3_repair.def -j 8 --out build/signoff/ci.early
 
 clean-flow:
 	rm -rf $(BUILD)
 include scripts/own/own.mk
+include eco/eco.mk
 include scripts/views.mk

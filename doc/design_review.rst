@@ -7,7 +7,10 @@ R10) read the first plan, the second (rows S1 to S5) read the same plan for
 the cases that it had missed, and the third (rows D1 to D7) read this
 project's plan and interface after the first two sets of fixes. Rows E1 to
 E3 were found while the plan was written, and row E4 by a testbench case
-written after RTL freeze, which changed the RTL for it. Each row gives the failing case,
+written after RTL freeze, which changed the RTL for it. Row E5 is the fault
+that the release 1.1 change order fixes, and rows C1 to C6 come from a
+review of that change by a reviewer who was given only the interface and the
+change's plan. Each row gives the failing case,
 its severity, the fix and the testbench run or layout run that shows the
 fix. Runs named here are the ``+test=`` runs of the testbench.
 
@@ -171,8 +174,10 @@ fix. Runs named here are the ``+test=`` runs of the testbench.
      - A command taken at the edge where the engine enters reset is lost,
        and a counter read at that edge returns the old count.
      - minor
-     - Ingress ready and the counter read path are closed from the reset's
-       pin capture, one cycle ahead of the engine.
+     - The counter read path is closed from the reset's pin capture, one
+       cycle ahead of the engine. Ingress ready was closed only one edge
+       after the capture in release 1.0, so a command was still taken at
+       E + 1 (row E5); release 1.1 gates ready with the capture.
      - ``core_reset``
    * - D5
      - With ``ENABLE`` at 0 through the end of the clear, the slot count of
@@ -218,3 +223,58 @@ fix. Runs named here are the ``+test=`` runs of the testbench.
      - The ready flip-flops also clear on ``rst_cfg_n`` as sampled at that
        edge.
      - ``cfg_reset``
+   * - E5
+     - A command offered in the cycle after the first edge E that samples
+       ``rst_core_n`` low is taken at E + 1 and then flushed, because the
+       ingress ready flip-flop sees the captured reset one ``clk_core`` edge
+       late. The sender counts as delivered a command that never runs.
+     - serious
+     - Release 1.1: ``ing_ready`` and the queue's write enable are the ready
+       flip-flop gated by the reset's pin capture, one gate added by change
+       order on the 1.0 layout.
+     - ``core_reset`` (1.1 testbench), which fails on the 1.0 RTL at E + 1
+   * - C1
+     - With a command offered in every cycle the queue fills, and ready is
+       then high in one cycle of each slot. If that cycle is not the one
+       after E, release 1.0 also takes nothing after E, so the test passes
+       without the fix.
+     - serious
+     - The test brings E in both slot phases, with the queue not full, and
+       checks ``ing_ready`` in the cycle after E directly.
+     - ``core_reset`` (1.1 testbench)
+   * - C2
+     - A counter read whose data is registered at E returns the count from
+       before the reset, against the text that counters read 0 from E.
+     - minor
+     - The interface states that data registered at E holds the old counts
+       and data registered at any later ``clk_cfg`` edge reads 0.
+     - ``core_reset``
+   * - C3
+     - With ``ENABLE`` at 0 when the clear ends, slot 0 could be read as the
+       end of the clear or as the later edge where ``ing_ready`` first rises.
+     - minor
+     - The interface fixes slot 0 at the edge where ``ing_ready`` would
+       first be sampled high if ``ENABLE`` were 1, as row D5 decided.
+     - ``cfg_reset``
+   * - C4
+     - The text raised ``ing_ready`` and ``STATUS.READY`` together, which
+       fails with ``ENABLE`` at 0, and gave no edge for ``STATUS.READY`` to
+       fall or its behaviour under ``rst_cfg_n``.
+     - minor
+     - The interface gives the edges of ``STATUS.READY`` and the conditions
+       of ``ing_ready`` separately.
+     - ``core_reset``, ``cfg_reset``
+   * - C5
+     - The plan did not show that ready stays low at the edges after R,
+       where the capture is already 0.
+     - minor
+     - The plan names the accept enable's terms: the engine reset holds
+       ready low at R + 1 and the clear's done flag after it.
+     - ``core_reset``, with a reset of one ``clk_cfg`` sample
+   * - C6
+     - "The first edge at which ``rst_core_n`` is sampled low" does not name
+       E for a second reset, such as one during the clear.
+     - editorial
+     - Each reset begins at the first edge that samples the pin low after
+       one that sampled it high; the clear restarts after each reset.
+     - ``core_reset``

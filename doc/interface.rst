@@ -264,9 +264,9 @@ Time
 ~~~~
 
 The engine counts slots from the end of the SRAM clear that follows its
-reset. Slot 0 begins at the first rising edge that samples ``ing_ready`` high
-after the reset when ``ENABLE`` is 1, and slot n begins 2n cycles later.
-``ENABLE`` does not move the slots. A tick occurs before slot n whenever
+reset. Slot 0 begins at the first rising edge after the reset that samples
+``ing_ready`` high, or that would sample it high if ``ENABLE`` were 1, and
+slot n begins 2n cycles later. ``ENABLE`` does not move the slots. A tick occurs before slot n whenever
 n > 0 and n is a multiple of ``TIMER_PRESCALER`` + 1. The tick counter
 ``now`` starts at 0 and counts ticks modulo 127, so it runs from 0 to 126.
 Every ``INCREASE_PERIOD``-th tick (with 0 taken as 1) is a period tick.
@@ -508,9 +508,10 @@ decrease window of the same length.
      - cycles with ``egr_valid`` high
 
 Counters are 32 bits and wrap. A command's counts are made before its flow
-update is sent. Counters are cleared only by the engine's reset, and read 0
-from the first ``clk_cfg`` edge at which ``rst_core_n`` is sampled low until
-the clear ends. A read returns a value that the counter held in the two
+update is sent. Counters are cleared only by the engine's reset. With E the
+first edge of an engine reset (see Resets), read data registered at E holds
+the counts from before the reset, and read data registered at any later
+``clk_cfg`` edge until the clear ends is 0. A read returns a value that the counter held in the two
 ``clk_core`` cycles before the read data is registered.
 
 The parameters are read by the engine directly, so a write takes effect
@@ -552,21 +553,34 @@ at R + 2 at the earliest.
 Resets
 ------
 
-Both resets are sampled at rising edges of ``clk_cfg``.
+Both resets are sampled at rising edges of ``clk_cfg``. Each reset begins
+at the first edge that samples its pin low after an edge that sampled it
+high, and ends at the first edge after that which samples it high again.
 
 A reset of the engine alone (``rst_core_n`` low) flushes the queue and the
-pipeline. Let E be the edge at which ``rst_core_n`` is sampled low.
-``ing_ready`` is low in the cycle after edge E + 1, so a command taken at
-E + 1 is the last one accepted, and it is lost. Updates may still be sampled
-at E + 1 and E + 2, and none after them. Commands in flight send no other
-update. The counters,
+pipeline. Let E be the edge at which it begins and R the edge at which it
+ends.
+``ing_ready`` is low from the cycle after E, so a command taken at E is the
+last one accepted, and no command is taken at E + 1 or at any later edge
+until the SRAM clear has ended. Flow and record updates may still be sampled
+at E + 1 and E + 2, and none after them. Every command that has not sent its
+flow update by then, the one taken at E included, is lost: it sends no
+update, and the records that it may have changed are cleared. The counters,
 due bits, use order and timers are cleared. When ``rst_core_n`` rises, the
 engine writes zeros into every word of its eight SRAMs, which takes 256
-cycles, and only then raises ``ing_ready`` and ``STATUS.READY``. The
-registers keep their values, and the AXI slave keeps working.
+cycles. The clear restarts from its first word after each reset, also one
+that begins while a clear is running. ``STATUS.READY`` falls at E + 2, so read
+data registered at E + 4 or later returns 0 until the clear ends.
+``STATUS.READY`` rises when the clear ends, and ``ing_ready`` rises one cycle
+later if ``ENABLE`` is 1 and the queue has room. A command
+offered in the first cycle in which ``ing_ready`` is high again is accepted
+at the edge that ends that cycle and is the first command executed after the
+reset, with the timing of any other command. The registers keep their
+values, and the AXI slave keeps working.
 
-A reset of the registers alone (``rst_cfg_n`` low) returns every register to
-its reset value. The engine keeps running and uses the reset values from
+A reset of the registers alone (``rst_cfg_n`` low) returns every parameter
+register to its reset value. ``STATUS.READY`` follows the engine and is not
+changed by it. The engine keeps running and uses the reset values from
 then on. The AXI slave takes no transfer while it is in reset, and a
 transfer whose response is waiting when the reset arrives is lost, with no
 response. The cycles are given in the section on the AXI4-Lite slave.
