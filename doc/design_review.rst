@@ -239,8 +239,10 @@ fix. Runs named here are the ``+test=`` runs of the testbench.
        after E, release 1.0 also takes nothing after E, so the test passes
        without the fix.
      - serious
-     - The test brings E in both slot phases, with the queue not full, and
-       checks ``ing_ready`` in the cycle after E directly.
+     - The test brings E with the queue not full, for three points of the
+       reset's fall, and checks ``ing_ready`` in the cycle after E
+       directly. E falls in one phase of the slot only, because the slots
+       begin 259 cycles after a ``clk_cfg`` edge.
      - ``core_reset`` (1.1 testbench)
    * - C2
      - A counter read whose data is registered at E returns the count from
@@ -248,7 +250,8 @@ fix. Runs named here are the ``+test=`` runs of the testbench.
      - minor
      - The interface states that data registered at E holds the old counts
        and data registered at any later ``clk_cfg`` edge reads 0.
-     - ``core_reset``
+     - stated; the testbench reads counters within a 24-cycle window, so
+       this edge is not tested
    * - C3
      - With ``ENABLE`` at 0 when the clear ends, slot 0 could be read as the
        end of the clear or as the later edge where ``ing_ready`` first rises.
@@ -263,7 +266,7 @@ fix. Runs named here are the ``+test=`` runs of the testbench.
      - minor
      - The interface gives the edges of ``STATUS.READY`` and the conditions
        of ``ing_ready`` separately.
-     - ``core_reset``, ``cfg_reset``
+     - stated; the edges of ``STATUS.READY`` are not tested
    * - C5
      - The plan did not show that ready stays low at the edges after R,
        where the capture is already 0.

@@ -43,9 +43,10 @@ the done flag from R + 2 until the clear ends, so the gate is needed only in
 the cycle after E. Nothing else of the engine changes.
 
 The testbench run ``core_reset`` offers a command in every cycle around E,
-with E in both phases of the issue slot and with the queue not full, and
-checks ``ing_ready`` at every edge from E until the clear ends, also for a
-reset of one ``clk_cfg`` sample.
+with the queue not full and once with it full, and checks ``ing_ready`` at
+every edge from E until the clear ends, also for a reset of one ``clk_cfg``
+sample. E can fall in one phase of the issue slot only, because the slots
+begin 259 cycles after the ``clk_cfg`` edge that ends a reset.
 
 The gated ready has two timing paths that release 1.0 did not have. The
 reset capture launches on ``clk_cfg`` and is captured on the next

@@ -10,7 +10,10 @@ in the interface document, and its construction in the design plan.
 Unless a figure names another run, it was measured by ``make views
 own-figures own-straps own-scan`` on the final layout built from commit
 c692dab, the layout of run ``closure``. Figures that rest on the typical-only SRAM
-view are estimates and are marked so.
+view are estimates and are marked so. Release 1.1 adds one gate to that layout
+by change order and changes no pin, clock or supply object. The views and
+the figures of the hand-off constraints come from the 1.1 layout; the other
+figures were measured on the 1.0 layout and not measured again.
 
 Outline and pins
 ----------------
@@ -248,7 +251,7 @@ the files as a pin. The hand-off files therefore source no file and use no
 command beyond SDC and Tcl variables. Every port budget names its clock and
 the clock pin of the reference register, for example::
 
-   set_input_delay -clock clk_core -reference_pin [get_pins {u_queue.entry[17].data[47]$_DFF_P_/CLK}] -max 450 $ingress_inputs
+   set_input_delay -clock clk_core -reference_pin [get_pins {u_table.ways[2].capture_q[36]$_DFF_P_/CLK}] -max 450 $ingress_inputs
 
 The reference registers are resolved at SS on the extracted wires, and both
 modes use the same two. A pin is given rather than a latency value because
@@ -256,8 +259,8 @@ the arrival at a pin follows the tree at every corner, while a value would
 hold at one corner only. The table gives the arrival at each reference pin,
 midway between the early and late arrival with the 5% derates of the
 constraints in force, beside the mean of the tree as sign-off finds it. The
-figures come from ``make views`` on the final layout in ``build/flow``, built
-from the inputs of commit c692dab.
+figures come from ``make views`` on the final layout of the release 1.1
+change order in ``build/eco/flow``, built from the inputs of commit 42f6284.
 
 .. list-table::
    :header-rows: 1
@@ -269,10 +272,10 @@ from the inputs of commit c692dab.
      - FF arrival (ps)
      - FF tree mean (ps)
    * - ``clk_core``
-     - ``u_queue.entry[17].data[47]$_DFF_P_/CLK``
+     - ``u_table.ways[2].capture_q[36]$_DFF_P_/CLK``
      - 215.5
      - 215.5
-     - 130.8
+     - 127.0
      - 125.3
    * - ``clk_cfg``
      - ``u_regs.read_data[0]$_DFF_P_/CLK``
@@ -284,8 +287,8 @@ from the inputs of commit c692dab.
 Sign-off picks the reference register again at each corner, and takes other
 registers at FF. With the SS registers kept, the worst hold slack at FF is
 unchanged (17.9 ps in both modes), but the worst slack of a port path at FF
-differs from sign-off's by up to 7.2 ps in setup (inputs in ``func``) and
-9.4 ps in hold (outputs in ``shift``).
+differs from sign-off's by up to 2.0 ps in setup (inputs in ``func``) and
+2.0 ps in hold (outputs in ``shift``).
 
 To time the block alone, read the logic netlist ``dce.v``, the parasitics
 ``dce.spef`` and the ASAP7 Liberty of one corner with the SRAM views, then

@@ -559,24 +559,24 @@ high, and ends at the first edge after that which samples it high again.
 
 A reset of the engine alone (``rst_core_n`` low) flushes the queue and the
 pipeline. Let E be the edge at which it begins and R the edge at which it
-ends.
-``ing_ready`` is low from the cycle after E, so a command taken at E is the
-last one accepted, and no command is taken at E + 1 or at any later edge
+ends. ``ing_ready`` is low from the cycle after E, so a command taken at E is
+the last one accepted, and no command is taken at E + 1 or at any later edge
 until the SRAM clear has ended. Flow and record updates may still be sampled
 at E + 1 and E + 2, and none after them. Every command that has not sent its
 flow update by then, the one taken at E included, is lost: it sends no
 update, and the records that it may have changed are cleared. The counters,
-due bits, use order and timers are cleared. When ``rst_core_n`` rises, the
-engine writes zeros into every word of its eight SRAMs, which takes 256
-cycles. The clear restarts from its first word after each reset, also one
-that begins while a clear is running. ``STATUS.READY`` falls at E + 2, so read
-data registered at E + 4 or later returns 0 until the clear ends.
-``STATUS.READY`` rises when the clear ends, and ``ing_ready`` rises one cycle
-later if ``ENABLE`` is 1 and the queue has room. A command
-offered in the first cycle in which ``ing_ready`` is high again is accepted
-at the edge that ends that cycle and is the first command executed after the
-reset, with the timing of any other command. The registers keep their
-values, and the AXI slave keeps working.
+due bits, use order and timers are cleared. ``STATUS.READY`` falls at E + 2,
+so read data registered at E + 4 or later returns 0 until the clear ends.
+The registers keep their values, and the AXI slave keeps working.
+
+When ``rst_core_n`` rises, the engine writes zeros into every word of its
+eight SRAMs, which takes 256 cycles. The clear restarts from its first word
+after each reset, also one that begins while a clear is running. The clear
+ends at R + 257, where ``STATUS.READY`` rises, and ``ing_ready`` rises at the
+next edge if ``ENABLE`` is 1, so that it is first sampled high at R + 259. A
+command offered in the first cycle in which ``ing_ready`` is high again is
+accepted at the edge that ends that cycle and is the first command executed
+after the reset, with the timing of any other command.
 
 A reset of the registers alone (``rst_cfg_n`` low) returns every parameter
 register to its reset value. ``STATUS.READY`` follows the engine and is not
