@@ -14,3 +14,18 @@ dce,setup_slack_ns,0.124914
 dce,synth_cells,25589
 dce,timed_endpoints,31592
 dce,wire_length_um,284313
+dce_eco,bench_latency_cycles,13
+dce_eco,bench_throughput_meps,450.05
+dce_eco,cell_area_um2,5417.42
+dce_eco,core_area_um2,25219.4
+dce_eco,die_area_um2,26650.4
+dce_eco,excepted_endpoints,0
+dce_eco,exceptions,4
+dce_eco,hold_slack_ns,0.017018
+dce_eco,latency_spread_cycles,0
+dce_eco,period_ns,1.111
+dce_eco,power_mw,47.0816
+dce_eco,setup_slack_ns,0.124914
+dce_eco,synth_cells,26262
+dce_eco,timed_endpoints,31592
+dce_eco,wire_length_um,284351
