@@ -185,11 +185,12 @@ $(eval $(call picture,cts,4_1_cts))
 $(eval $(call picture,routed,6_final))
 picture: pictures
 
-# the full sign-off of release 1.0 and of the change order on it, then the project's own checks
-# on the change's layout; any failing fails
+# the full sign-off of release 1.0 and of the change order on it, then the change's equivalence
+# job and the project's own checks on the change's layout; any failing fails
 signoff: gds eco views
 	status=0; signoff run signoff/dce.toml || status=$$?; \
 	signoff run signoff/dce_eco.toml || status=$$?; \
+	$(MAKE) eco-equivalence || status=1; \
 	$(MAKE) own-eco || status=1; \
 	exit $$status
 

@@ -22,7 +22,7 @@ VIEWS_SOURCE ?= $(ECO_FLOW)
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 .PHONY: eco eco-synth eco-layout eco-gds eco-equivalence eco-signoff
 
-eco: eco-gds $(ECO_FLOW)/routed.png
+eco: eco-source eco-synth eco-gds $(ECO_FLOW)/routed.png
 
 # the patched RTL synthesized anew, the netlist that the change's netlist is compared with
 eco-synth: $(ECO_FLOW)/1_synth.v

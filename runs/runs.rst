@@ -118,3 +118,12 @@ trials ``scan1`` and ``bal1`` to ``bal6`` share the record
      - 1
      - 0
      - 5,417
+   * - ``eco-1.1``
+     - a8e5a7b
+     - change order on the routed 1.0 database, GDS and full sign-off
+     - +124.9
+     - 0
+     - +17.0
+     - not measured (incremental route of three nets)
+     - 0
+     - 5,417

@@ -10,78 +10,104 @@ and sends rate updates to the transmit pacer. The block is one flat level,
 cells and eight SRAM macros. Being flat, its flat timing is the level's own
 timing.
 
-![routed layout](runs/closure/routed.png)
+![routed layout](runs/eco-1.1/routed.png)
 
 ## Status
 
-Release 1.0 is tag `v1.0` (commit e9ee516): from a clean checkout,
-`make signoff` and `signoff run signoff/dce.toml --release` both gave SIGNOFF
-PASS at `dce`, with every own check passing (run `release`).
+Release 1.1 is tag `v1.1`. It is release 1.0 (tag `v1.0`, commit e9ee516)
+with one change, made by change order on the routed 1.0 database and
+described in [doc/eco.rst](doc/eco.rst). In 1.0, `ing_ready` was still high
+in the cycle after the edge E that samples `rst_core_n` low, so a command
+taken at E + 1 was accepted and then flushed by the engine reset, and the
+sender counted it as delivered. In 1.1 the ready is gated by the reset's pin
+capture, and no command is taken from E + 1 until the SRAM clear has ended.
+The change is one AND gate on the routed layout. The 1.0 RTL and scripts are
+unchanged: the RTL and testbench changes are patches in `eco/`, applied to a
+copy in `build/eco/src`, and the layout change is `flow/eco_ready.tcl`. The
+same change also made the hand-off SDCs stand alone and keyed the equivalence
+job's one reviewed finding by file and expression instead of line.
 
-The design is **signed off**: run `closure` at commit 70b718c gave SIGNOFF
-PASS at `dce` with every check of the sign-off command passing or not
-applicable, and every project check passed on the same layout. The figures
-below come from that run and its own checks. The layout's inputs are those of
-commit c692dab. The outline is fixed: a die of 206.496 x 129.060 um
-(26,650.4 um2) around a core of 202.176 x 124.740 um (25,219.4 um2). RTL was
-frozen at commit e588519 and changed once since, to hold the AXI readies low
-at the first edge of a register reset (a failing bench case, see
-`tests/bench/notes.rst`).
+The design is **signed off** at 1.1: run `eco-1.1` at commit a8e5a7b gave
+SIGNOFF PASS for `signoff/dce_eco.toml` at `dce`, with the locked limits, and
+every own check passed on the same layout (`make own-eco`). The 1.0
+configuration `signoff/dce.toml` still gives SIGNOFF PASS on the 1.0 layout.
+The figures below come from run `eco-1.1` and its own checks. The outline is
+fixed: a die of 206.496 x 129.060 um (26,650.4 um2) around a core of
+202.176 x 124.740 um (25,219.4 um2).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV | >= 0 | +124.9 ps | closure |
-| Hold at SS and FF | >= 0 | +17.0 ps | closure |
-| Slew, capacitance, fanout | Liberty and SDC | no miss; scan enable 78.6 ps worst | closure |
-| Throughput in the workload | >= 450 M/s | 450.05 M/s | closure |
-| Latency, every command type | <= 14 cycles, no spread | 13 cycles, spread 0 | closure |
-| Static IR drop | <= 3% | 1.00% | closure |
-| Shapes above M7 | none | none (routing check, own GDS check) | closure |
-| Macro area | 8,426 to 8,428 um2 | 8,426.9 um2 | closure |
-| Die area | 26,650 to 26,651 um2 | 26,650.4 um2 | closure |
-| Coverage, lines and branches | >= 90% | 100% and 100% | closure |
-| Mutants, all and control | >= 85%, >= 70% | 100%, 90% | closure |
-| Design faults caught | every `[[fault]]` | 6 of 6 | closure |
-| SLVT share of instances | <= 28% | 4.66% | own check, closure |
-| Straps on M6 and M7 tracks | <= 25% each | 7.14% and 6.20% | own check, closure |
-| Outline | 1.6:1, 52% at start | 1.600, 51.8% at start, 55.3% placed | own check, closure |
-| Clock-gated flip-flops | >= 85% | 98.9% | own check, closure |
-| Scan chains | 8, shift through each | 8 of 8 | own check, closure |
-| Four-state reset | no unknown control output | 0 unknown | own check, closure |
-| Cells | about 26,000 planned, at most 52,000 | 25,589 synthesized | closure |
+| Setup at SS, 5% OCV | >= 0 | +124.9 ps | eco-1.1 |
+| Hold at SS and FF | >= 0 | +17.0 ps | eco-1.1 |
+| Slew, capacitance, fanout | Liberty and SDC | no miss | eco-1.1 |
+| Throughput in the workload | >= 450 M/s | 450.05 M/s | eco-1.1 |
+| Latency, every command type | <= 14 cycles, no spread | 13 cycles, spread 0 | eco-1.1 |
+| Static IR drop | <= 3% | 1.00% | eco-1.1 |
+| Shapes above M7 | none | none (routing check, own GDS check) | eco-1.1 |
+| Macro area | 8,426 to 8,428 um2 | 8,426.9 um2 | eco-1.1 |
+| Die area | 26,650 to 26,651 um2 | 26,650.4 um2 | eco-1.1 |
+| Coverage, lines and branches | >= 90% | 100% and 100% | eco-1.1 |
+| Mutants, all and control | >= 85%, >= 70% | 100%, 90% | eco-1.1 |
+| Cells added, removed, moved by the change | <= 4, 0, 0 | 1, 0, 0 | eco-1.1 |
+| Nets rerouted by the change | <= 20 | 3 | eco-1.1 |
+| Frozen ports, pins, pin order, outline, placement, clock tree | no change | no change | eco-1.1 |
+| Change faults caught | every `[[fault]]` | 1 of 1 | eco-1.1 |
+| SLVT share of instances | <= 28% | 4.66% | own check, eco-1.1 |
+| Straps on M6 and M7 tracks | <= 25% each | 7.14% and 6.20% | own check, eco-1.1 |
+| Outline | 1.6:1, 52% at start | 1.600, 55.3% placed | own check, eco-1.1 |
+| Clock-gated flip-flops | >= 85% | 98.9% | own check, eco-1.1 |
+| Scan chains | 8, shift through each | 8 of 8 | own check, eco-1.1 |
+| Four-state reset | no unknown control output | 0 unknown | own check, eco-1.1 |
+| Cells | about 26,000 planned, at most 52,000 | 25,589 in the 1.0 synthesis, one added | closure, eco-1.1 |
 
 The design is at full function with the ingress queue at 20 entries, the
 largest allowed depth. The first plan of about 50,000 cells was not met by any
-allowed depth, and nothing was added to reach a size.
+allowed depth, and nothing was added to reach a size. Sign-off's
+`synth_cells` of the 1.1 run (26,262) counts the patched RTL synthesized
+anew, the netlist that its `equiv` check compares with, not the layout.
 
 Open items and known weaknesses:
-- DRC ran on three draws of 55 of the die's 273 windows (run `closure` and
-  seeds 2 and 3 on its layout), with no violation; at most 165 windows were
-  checked, and the rest were not.
+- DRC ran on draws of 55 of the die's 273 windows, with no violation; the
+  draws on the 1.1 layout are listed in its release record. The windows that
+  no draw took were not checked, and the report does not say which windows
+  it drew, so whether the new gate lay in one is not known.
+- Sign-off's `rtl` check leaves four product registers of the rate stage to
+  random runs, as in 1.0; its `equiv` check and the project's equivalence job
+  are full proofs.
+- The equivalence job treats one out-of-range read of the ingress queue as
+  don't-care (`tools/README.rst`).
+- E can fall in one phase of the issue slot only, so the new testbench case
+  tries the gate in that phase alone. The counter read at E and the edges of
+  `STATUS.READY` are stated in the interface and not tested at the edge; the
+  bench reads counters within a 24-cycle window.
 - Mutant survivors 90 and 92 have no effect at the ports under legal inputs;
-  the argument stands in `tests/bench/notes.rst`, with the bench's other
-  known weaknesses.
-- The equivalence check of the synthesized and placed netlists treats one
-  out-of-range read of the ingress queue as don't-care (`tools/README.rst`).
+  the argument stands in `tests/bench/notes.rst`.
+- The hand-off SDCs resolve their reference registers at SS; at FF sign-off
+  picks other registers, and port-path slacks differ by up to 2.0 ps
+  (`doc/integration.rst`). There are no shift-mode timing models, and the
+  views were not tried at a top.
 - Timing figures through the SRAMs rest on their typical-only view and are
   estimates.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs sign-off's
-function checks (lock, design, bench, coverage, mutants), the stack
+function checks (lock, design, bench, coverage, mutants) on the 1.0 RTL and
+on the change order's patched copy, the stack
 derivation's check and its bad case, the flow through global placement with
 its stage checks and the floorplan and scan check, the equivalence checks
-of the synthesized and the placed netlist (only a proof passes), and
-sign-off's early check on the placed DEF.
+of the synthesized and the placed netlist (only a proof passes) with the
+job's finding cases, and sign-off's early check on the placed DEF.
 
 | Command | What it does |
 |---|---|
 | `make` | the layout to GDS, with pictures after placement, tree and routing |
-| `make signoff` | rebuilds the level to GDS, runs `signoff run signoff/dce.toml` and the project's own checks |
+| `make signoff` | rebuilds the level to GDS, applies the change order, builds the views, runs `signoff run` on `signoff/dce.toml` and `signoff/dce_eco.toml`, the change's equivalence job and the own checks on the change's layout |
+| `make eco`, `make eco-equivalence` | the change order on the routed 1.0 database, and its final netlist proved against the patched RTL |
+| `make own-eco` | the project's own checks on the change's layout |
 | `make ci` | the CI checks above |
 | `make own-checks`, `make own-cases` | the project's own checks, and each on its bad input |
-| `make views`, `make views-cases` | the hand-off views of the final layout, each checked, and each check on its bad input |
+| `make views`, `make views-cases` | the hand-off views of the change's final layout, each checked, and each check on its bad input |
 | `tests/run_bench.sh` | the twelve testbench runs, built with Verilator as sign-off runs them |
 
 Stages restart from their checkpoints and are redone only when their inputs'
@@ -96,4 +122,5 @@ ASAP7 platform under `$FLOW_HOME`.
 - [doc/plan.rst](doc/plan.rst): the design plan, with floorplan, clocking and outline
 - [doc/integration.rst](doc/integration.rst): pins, supply, clocks, budgets and the hand-off views
 - [doc/design_review.rst](doc/design_review.rst): the review table
+- [doc/eco.rst](doc/eco.rst): the release 1.1 change order
 - [runs/runs.rst](runs/runs.rst): the layout runs and their records
