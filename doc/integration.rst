@@ -344,11 +344,16 @@ registers works with those values until they are written.
 
 A reset of the engine alone (``rst_core_n``) flushes the queue and the
 pipeline and clears the counters, due bits, use order and timers. The
-registers keep their values and the AXI slave keeps working. When the reset
-ends, the engine writes zeros into all eight SRAMs in 256 cycles, and only
-then raises ``ing_ready`` and ``STATUS.READY``. A reset of the registers alone
-(``rst_cfg_n``) returns every register to its reset value and holds the AXI
-ready signals low, while the engine keeps running with the reset values. The
+registers keep their values and the AXI slave keeps working. ``ing_ready``
+is low from the cycle after the first ``clk_cfg`` edge that samples
+``rst_core_n`` low, because since release 1.1 it is gated by the reset's pin
+flip-flop. ``ing_ready`` is therefore reached from that ``clk_cfg``
+flip-flop as well as from its own ``clk_core`` flip-flop, and the timing
+models give it an arc from each clock. When the reset ends, the engine writes zeros into all eight SRAMs in
+256 cycles, and only then raises ``STATUS.READY`` and, with ``ENABLE`` at 1,
+``ing_ready``. A reset of the registers alone (``rst_cfg_n``) returns every
+parameter register to its reset value and holds the AXI ready signals low,
+while the engine keeps running with the reset values. The
 exact cycles, and what happens to a command or a write in flight, are given
 in the interface document, section Resets.
 

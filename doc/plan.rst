@@ -28,6 +28,9 @@ captured reset reaches them one edge late and a ready raised at that edge
 would take a transfer while the registers are in reset. The captured ``rst_core_n`` then
 passes to a ``clk_core`` flip-flop over a full 1.111 ns path, because a direct
 capture in ``clk_core`` would leave under 100 ps after the 1.0 ns input delay.
+Since release 1.1 the captured ``rst_core_n`` also gates ``ing_ready`` and the
+queue's write enable, for the same reason as the AXI readies: the ingress
+ready flip-flop sees the capture one edge late.
 Every flip-flop has a synchronous reset or none, since no ASAP7 scan
 flip-flop has an asynchronous one. Each domain's registered reset also opens
 every clock gate in that domain, so that gated banks see the reset.
