@@ -127,3 +127,12 @@ trials ``scan1`` and ``bal1`` to ``bal6`` share the record
      - not measured (incremental route of three nets)
      - 0
      - 5,417
+   * - ``release-1.1``
+     - 55c422e (``v1.1``)
+     - both configurations, full sign-off and --release, clean clone
+     - +124.9
+     - 0
+     - +17.0
+     - not measured (incremental route of three nets)
+     - 0
+     - 5,417

@@ -31,7 +31,11 @@ The design is **signed off** at 1.1: run `eco-1.1` at commit a8e5a7b gave
 SIGNOFF PASS for `signoff/dce_eco.toml` at `dce`, with the locked limits, and
 every own check passed on the same layout (`make own-eco`). The 1.0
 configuration `signoff/dce.toml` still gives SIGNOFF PASS on the 1.0 layout.
-The figures below come from run `eco-1.1` and its own checks. The outline is
+The figures below come from run `eco-1.1` and its own checks. From a fresh
+clone of `v1.1` beside the locked files, `make signoff` gave SIGNOFF PASS for
+both configurations with `lock` judged, the change's equivalence job proved
+it, every own check passed, and `signoff run signoff/dce_eco.toml --release`
+gave SIGNOFF PASS (run `release-1.1`). The outline is
 fixed: a die of 206.496 x 129.060 um (26,650.4 um2) around a core of
 202.176 x 124.740 um (25,219.4 um2).
 
@@ -67,10 +71,10 @@ allowed depth, and nothing was added to reach a size. Sign-off's
 anew, the netlist that its `equiv` check compares with, not the layout.
 
 Open items and known weaknesses:
-- DRC ran on draws of 55 of the die's 273 windows, with no violation; the
-  draws on the 1.1 layout are listed in its release record. The windows that
-  no draw took were not checked, and the report does not say which windows
-  it drew, so whether the new gate lay in one is not known.
+- DRC ran on seven draws of 55 of the die's 273 windows on the 1.1 layout
+  (default and `--seed` 2 to 7), with no violation. The windows that no draw
+  took were not checked, and the report does not say which windows it drew,
+  so whether the new gate lay in one is not known.
 - Sign-off's `rtl` check leaves four product registers of the rate stage to
   random runs, as in 1.0; its `equiv` check and the project's equivalence job
   are full proofs.
