@@ -2,14 +2,7 @@ set corner $::env(VIEW_CORNER)
 set project $::env(VIEW_SDC)
 set handoff $::env(VIEW_HANDOFF)
 
-read_lef $::env(STACK_DIR)/tech_7m.lef
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-    read_lef $lef
-}
-foreach lib $::env(VIEW_LIBS) {
-    read_liberty $lib
-}
-read_db $::env(BUILD_DIR)/6_final.odb
+source scripts/views/load_layout.tcl
 
 # The helper picks its register from the clock arrivals of the session, so the extracted wires
 # are read ahead of the constraints. Without them it picks from a tree that has no wires.

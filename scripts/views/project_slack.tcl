@@ -1,11 +1,4 @@
-read_lef $::env(STACK_DIR)/tech_7m.lef
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-    read_lef $lef
-}
-foreach lib $::env(VIEW_LIBS) {
-    read_liberty $lib
-}
-read_db $::env(BUILD_DIR)/6_final.odb
+source scripts/views/load_layout.tcl
 
 # wires ahead of the constraints, so that the helper finds the mean arrival of the extracted tree
 set ::clock_tree_built 1

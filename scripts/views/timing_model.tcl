@@ -2,14 +2,7 @@ set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
 
 # one corner alone: with two loaded, the fast model takes the slow corner's minimum period
-read_lef $::env(STACK_DIR)/tech_7m.lef
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-    read_lef $lef
-}
-foreach lib $::env(VIEW_LIBS) {
-    read_liberty $lib
-}
-read_db $::env(BUILD_DIR)/6_final.odb
+source scripts/views/load_layout.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
