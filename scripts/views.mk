@@ -64,7 +64,8 @@ $(VIEWS)/dce_views.sdc: $(SDC_FUNC)
 
 # one session for each corner, with that corner's libraries alone
 define timing_view
-$$(VIEWS)/dce_$(1).lib: $$(VIEWS)/dce.spef $$(VIEWS)/dce_views.sdc $$(VIEWS_SOURCE)/6_final.odb scripts/views/timing_model.tcl
+$$(VIEWS)/dce_$(1).lib: $$(VIEWS)/dce.spef $$(VIEWS)/dce_views.sdc $$(VIEWS_SOURCE)/6_final.odb scripts/views/timing_model.tcl \
+        scripts/views/load_layout.tcl
 	@$$(call view_run,VIEW_CORNER=$(2) VIEW_LIBS="$$($(2)_LIBS) $$(MACRO_LIBS)" VIEW_SDC=$$(VIEWS)/dce_views.sdc \
 	    VIEW_SPEF=$$(VIEWS)/dce.spef VIEWS_DIR=$$(abspath $$(VIEWS)) $$(view_tool) scripts/views/timing_model.tcl,timing_model_$(1))
 endef
@@ -85,7 +86,8 @@ SS_COMPARED := setup hold input_setup input_hold output_setup output_hold
 FF_COMPARED := hold
 
 $(VIEWS)/dce_%.sdc: constraints/dce_%.sdc $(VIEWS)/dce.v $(VIEWS)/dce.spef $(VIEWS_SOURCE)/6_final.odb \
-        scripts/views/handoff_sdc.tcl scripts/views/project_slack.tcl scripts/views/check_handoff_sdc.tcl scripts/views/slack.tcl
+        scripts/views/handoff_sdc.tcl scripts/views/project_slack.tcl scripts/views/check_handoff_sdc.tcl scripts/views/slack.tcl \
+        scripts/views/load_layout.tcl
 	@$(call view_run,$(call handoff_corner,SS) VIEW_SDC=$< VIEW_HANDOFF=$@ $(view_tool) scripts/views/handoff_sdc.tcl,handoff_sdc_$*)
 	@$(call view_run,$(call project_slack,$*,SS),project_slack_$*_ss)
 	@$(call view_run,$(call check_handoff,$*,SS,$@,$(SS_COMPARED)),check_sdc_$*_ss)
