@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 # clock trees for clk_core and clk_cfg
 set tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $tree_cells -root_buf BUFx16f_ASAP7_75t_L \
-    -max_skew 30 -max_slew 50 -sink_clustering_size 20 -sink_clustering_max_diameter 40
+    -max_skew [setting TREE_MAX_SKEW 30] -max_slew 50 -sink_clustering_size 20 -sink_clustering_max_diameter 40
 
 # the net that a tree net started from, through tree buffers; empty behind a clock gate
 proc tree_root {net} {
@@ -115,14 +115,35 @@ proc mean_latency {clock} {
     }
     expr {$total / $count}
 }
-set root [[$block findBTerm clk_cfg] getNet]
-set root_box [[lindex [lmap iterm [$root getITerms] {$iterm getInst}] 0] getBBox]
-set delay_place [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]]
+# a delay of whole buffers at a port's root net, placed at the first cell on that net
+proc delay_root {port} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set root [[$block findBTerm $port] getNet]
+    set root_box [[lindex [lmap iterm [$root getITerms] {$iterm getInst}] 0] getBBox]
+    insert_buffer -net [$root getName] -buffer_cell BUFx4_ASAP7_75t_L \
+        -location [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]] \
+        -buffer_name ${port}_delay -net_name ${port}_delayed
+    estimate_parasitics -placement
+}
+
+# A grade that drops into the place of another keeps its mean register latency of clk_core,
+# which the top balances its tree to: when the tree comes out short of the setting, the root
+# is delayed by whole buffers up to it. Without the setting, the tree stands as built.
+set core_latency [setting TREE_CORE_LATENCY ""]
+if {$core_latency ne ""} {
+    set core_delays 0
+    while {[mean_latency clk_core] < $core_latency - 5.0 && $core_delays < 12} {
+        delay_root clk_core
+        incr core_delays
+    }
+    puts [format "clk_core: %d delay buffers, mean register latency %.1f ps, set to %.1f ps" \
+        $core_delays [mean_latency clk_core] $core_latency]
+}
+
 set delays 0
 while {[mean_latency clk_core] - [mean_latency clk_cfg] > 10.0 && $delays < 12} {
-    insert_buffer -net [[[$block findBTerm clk_cfg] getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
-        -location $delay_place -buffer_name clk_cfg_delay -net_name clk_cfg_delayed
-    estimate_parasitics -placement
+    delay_root clk_cfg
     incr delays
 }
 puts [format "clk_cfg: %d delay buffers, mean register latency %.1f ps against %.1f ps of clk_core" \
@@ -134,9 +155,9 @@ estimate_parasitics -placement
 
 # setup at the slow corner, hold at the slow and the fast one
 repair_design
-repair_timing -setup -setup_margin 90
-repair_timing -hold -hold_margin 20 -setup_margin 90
-repair_shift_hold 20
+repair_timing -setup -setup_margin [setting TREE_SETUP_MARGIN 90]
+repair_timing -hold -hold_margin [setting HOLD_MARGIN 20] -setup_margin [setting TREE_SETUP_MARGIN 90]
+repair_shift_hold [setting HOLD_MARGIN 20]
 detailed_placement
 check_placement
 

@@ -97,6 +97,9 @@ foreach name [concat $banks $ways] {
 }
 
 # pins: ingress west and egress east on M4 above the macros, the rest north on M5
+# A layout that replaces another in place takes that layout's pins from a table (name, layer,
+# centre and size in um), since the pin placer would put them elsewhere for another netlist.
+set pin_table [setting PIN_TABLE ""]
 set corridor_low [expr {ceil($macro_top + 4.0)}]
 set die_top [expr {$core_y1 + $margin}]
 set ingress [get_ports ing_*]
@@ -112,7 +115,23 @@ for {set chain 0} {$chain < 7} {incr chain} {
     set_io_pin_constraint -pin_names [get_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]] -region top:$low-$high
 }
 set_io_pin_constraint -pin_names [get_ports {s_axi_* rst_* scan_en scan_mode scan_in[7] scan_out[7]}] -region top:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 4.0
+if {$pin_table eq ""} {
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 4.0
+} else {
+    set channel [open $pin_table]
+    set placed 0
+    foreach line [split [string trim [read $channel]] "\n"] {
+        lassign $line name layer x y width height
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+        incr placed
+    }
+    close $channel
+    puts "pins: $placed placed from $pin_table"
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {[$bterm getFirstPinPlacementStatus] eq "NONE"} { error "pin [$bterm getName] is not in $pin_table" }
+    }
+}
 
 check_macros
 save_stage 2_1_floorplan

@@ -10,9 +10,9 @@ global_route -congestion_iterations 100 -congestion_report_file $build/5_1_grt_c
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 40
-repair_timing -hold -hold_margin 20 -setup_margin 40
-repair_shift_hold 20
+repair_timing -setup -setup_margin [setting ROUTE_SETUP_MARGIN 40]
+repair_timing -hold -hold_margin [setting HOLD_MARGIN 20] -setup_margin [setting ROUTE_SETUP_MARGIN 40]
+repair_shift_hold [setting HOLD_MARGIN 20]
 detailed_placement
 global_route -end_incremental
 

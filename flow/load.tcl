@@ -22,6 +22,16 @@ if {[info exists corners]} {
 set_dont_use $::env(PLACE_DONT_USE)
 set build $::env(BUILD_DIR)
 
+# a flow setting from the environment (FLOW_NAME), or the default of the 900 MHz layout, so that
+# a build that sets none runs the same commands as before the setting existed
+proc setting {name default} {
+    if {[info exists ::env(FLOW_$name)] && $::env(FLOW_$name) ne ""} {
+        puts "setting $name $::env(FLOW_$name) (default $default)"
+        return $::env(FLOW_$name)
+    }
+    return $default
+}
+
 source flow/checks.tcl
 
 # steps that the layout tool has beyond these scripts, called where they are defined

@@ -14,7 +14,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         -buffer_name scan_out_buffer_$chain -net_name scan_out_buffered_$chain
 }
 repair_design
-repair_timing -setup -setup_margin 90
+repair_timing -setup -setup_margin [setting PLACE_SETUP_MARGIN 90]
 detailed_placement
 check_placement
 

@@ -2,6 +2,8 @@
 include tools/views.mk
 
 VIEWS := build/views
+# the sign-off configuration whose allowances the timing-model check reads
+VIEWS_CONFIG ?= signoff/dce.toml
 VIEW_CASES := $(VIEWS)/cases
 
 # The views are written from the final layout in VIEWS_SOURCE, a folder with the flow's file names.
@@ -33,7 +35,7 @@ logic_only = ! grep -qE "^ *(FILLER|TAPCELL|DECAP|ENDCAP)[A-Za-z0-9_]* " $(1)
 
 .PHONY: views views-update views-cases
 views: $(VIEW_FILES)
-	@$(call view_run,python3 scripts/views/check_timing_models.py $(VIEWS)/dce.lef signoff/dce.toml \
+	@$(call view_run,python3 scripts/views/check_timing_models.py $(VIEWS)/dce.lef $(VIEWS_CONFIG) \
 	    SS:$(VIEWS)/dce_ss.lib:$(lastword $(SS_LIBS)) TT:$(VIEWS)/dce_tt.lib:$(lastword $(TT_LIBS)) \
 	    FF:$(VIEWS)/dce_ff.lib:$(lastword $(FF_LIBS)),check_timing_models)
 
@@ -101,7 +103,7 @@ $(VIEWS)/tech_7m.lef: $(STACK)/tech_7m.lef
 
 # each check of the views on a bad input
 case_abstract = VIEW_LEF=$(VIEW_CASES)/covered_supply_pins.lef $(view_tool) scripts/views/check_abstract.tcl
-case_models = python3 scripts/views/check_timing_models.py $(VIEWS)/dce.lef signoff/dce.toml \
+case_models = python3 scripts/views/check_timing_models.py $(VIEWS)/dce.lef $(VIEWS_CONFIG) \
     SS:$(VIEWS)/dce_ss.lib:$(lastword $(SS_LIBS)) FF:$(VIEW_CASES)/dce_ff.lib:$(lastword $(FF_LIBS))
 case_parasitics = VIEW_CORNER=SS VIEW_LIBS="$(SS_LIBS) $(MACRO_LIBS)" VIEW_SDC=$(VIEWS)/dce_views.sdc \
     VIEW_SPEF=$(VIEW_CASES)/one_net.spef VIEWS_DIR=$(abspath $(VIEW_CASES)) $(view_tool) scripts/views/timing_model.tcl
