@@ -56,7 +56,7 @@ run = $(1) > $(BUILD)/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(2).log; $(call su
 .PHONY: all flow layout gds pictures stack check-stack check-stack-case synth floorplan place cts \
         route equivalence equivalence-placed equivalence-cases check-tools check-floorplan check-floorplan-case signoff signoff-early ci \
         picture clean-flow FORCE
-all: gds pictures eco
+all: gds pictures eco g1
 flow: $(BUILD)/3_3_repair.def
 layout: $(BUILD)/6_final.def
 gds: $(BUILD)/6_final.gds
@@ -89,8 +89,14 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth
 	grep -E "FLOW-040|^cells|^registers|^area|^worst" $(BUILD)/1_synth.log
 
 # layout stages: NAME, script, stage before, its output, other scripts that it sources
-LOAD := flow/load.tcl flow/checks.tcl $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT) $(STAMPS)/stack
-LAYOUT_SETTINGS := $(LAYOUT) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS) $(CELL_LEFS) $(MACRO_LEFS) $(PLACE_DONT_USE)
+LOAD := flow/load.tcl flow/checks.tcl $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT) $(STAMPS)/stack $(FLOW_PIN_TABLE)
+# settings that the flow scripts read from the environment as FLOW_NAME; a build that sets none
+# runs with the 900 MHz layout's values
+FLOW_SETTING_NAMES := PIN_TABLE PLACE_DENSITY PLACE_SETUP_MARGIN TREE_MAX_SKEW TREE_CORE_LATENCY TREE_SETUP_MARGIN \
+    HOLD_MARGIN ROUTE_SETUP_MARGIN
+FLOW_SETTINGS := $(foreach name,$(FLOW_SETTING_NAMES),$(if $(FLOW_$(name)),FLOW_$(name)=$(FLOW_$(name))))
+export $(addprefix FLOW_,$(FLOW_SETTING_NAMES))
+LAYOUT_SETTINGS := $(LAYOUT) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS) $(CELL_LEFS) $(MACRO_LEFS) $(PLACE_DONT_USE) $(FLOW_SETTINGS)
 define stage
 $$(STAMPS)/$(1): $$(STAMPS)/$(3) $$(STAMPS)/stack FORCE
 	$$(call stamp,$$(STAMPS)/$(3) $(2) $(5) $$(LOAD),$$(LAYOUT_SETTINGS))
@@ -186,12 +192,13 @@ $(eval $(call picture,routed,6_final))
 picture: pictures
 
 # the full sign-off of release 1.0 and of the change order on it, then the change's equivalence
-# job and the project's own checks on the change's layout; any failing fails
+# job and the project's own checks on the change's layout, then the 1.0 GHz grade's; any failing fails
 signoff: gds eco views
 	status=0; signoff run signoff/dce.toml || status=$$?; \
 	signoff run signoff/dce_eco.toml || status=$$?; \
 	$(MAKE) eco-equivalence || status=1; \
 	$(MAKE) own-eco || status=1; \
+	$(MAKE) g1-signoff || status=1; \
 	exit $$status
 
 # continuous integration: sign-off's function checks, also on the change order's patched copy,
@@ -205,9 +212,11 @@ ci:
 	$(MAKE) flow check-floorplan check-floorplan-case
 	$(MAKE) equivalence equivalence-placed equivalence-cases
 	signoff run signoff/dce.toml --early $(BUILD)/3_3_repair.def -j 8 --out build/signoff/ci.early
+	$(MAKE) g1-ci
 
 clean-flow:
 	rm -rf $(BUILD)
 include scripts/own/own.mk
 include eco/eco.mk
+include grade/grade.mk
 include scripts/views.mk
