@@ -11,6 +11,7 @@ G1_CORE_PS := 1000
 G1_CFG_PS := 2000
 
 .PHONY: g1-source g1-constraints g1-constraints-case g1-trial
+include tests/grade/tick.mk
 
 # the 1.0 RTL and testbench, copied and patched, with a design description at the grade's clocks
 g1-source:
@@ -132,18 +133,21 @@ own-g1: g1
 
 # The grade's part of continuous integration: sign-off's function checks at the grade's clocks,
 # with mutants when the grade's RTL differs from release 1.1's, the constraint rule and its case,
+# the timer tick run and its case,
 # the flow through placement with its checks, equivalence of the synthesized and the placed
 # netlist, and sign-off's early check on the placed DEF. The pins come from the 900 MHz routed layout.
 comma := ,
 G1_FUNCTION_CHECKS := lock,design,bench,coverage$(if $(wildcard grade/rtl.patch),$(comma)mutants)
-g1-ci: g1-source g1-constraints g1-constraints-case
+g1-ci: g1-source g1-constraints g1-constraints-case g1-tick g1-tick-case
 	signoff run signoff/dce_1g.toml --only $(G1_FUNCTION_CHECKS) -j 8 --out build/signoff/ci.g1
 	$(MAKE) --no-print-directory g1-make G1_GOAL="flow check-floorplan check-floorplan-case equivalence equivalence-placed"
 	signoff run signoff/dce_1g.toml --early $(G1_FLOW)/3_3_repair.def -j 8 --out build/signoff/ci.g1.early
 
-# the grade's sign-off, its drop-in insertion check with its case, and the own checks on its layout
+# the grade's sign-off, its drop-in insertion check and tick run with their cases, and the own
+# checks on its layout
 g1-signoff: g1 g1-views
 	status=0; signoff run signoff/dce_1g.toml || status=$$?; \
 	$(MAKE) --no-print-directory g1-insertion g1-insertion-case || status=1; \
+	$(MAKE) --no-print-directory g1-tick g1-tick-case || status=1; \
 	$(MAKE) --no-print-directory own-g1 || status=1; \
 	exit $$status
