@@ -90,5 +90,9 @@ committed = "views/1g/dce_*.lib"
 built = "build/g1/views/dce_*.lib"
 
 [[rebuilt]]
-committed = "views/1g/dce_*.sdc"
-built = "build/g1/views/dce_*.sdc"
+committed = "views/1g/dce_func.sdc"
+built = "build/g1/views/dce_func.sdc"
+
+[[rebuilt]]
+committed = "views/1g/dce_shift.sdc"
+built = "build/g1/views/dce_shift.sdc"
