@@ -22,7 +22,8 @@ foreach inst [$block getInsts] {
 # clock trees for clk_core and clk_cfg
 set tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $tree_cells -root_buf BUFx16f_ASAP7_75t_L \
-    -max_skew [setting TREE_MAX_SKEW 30] -max_slew 50 -sink_clustering_size 20 -sink_clustering_max_diameter 40
+    -max_skew [setting TREE_MAX_SKEW 30] -max_slew 50 -sink_clustering_size [setting TREE_CLUSTER_SIZE 20] \
+    -sink_clustering_max_diameter [setting TREE_CLUSTER_DIAMETER 40]
 
 # the net that a tree net started from, through tree buffers; empty behind a clock gate
 proc tree_root {net} {

@@ -55,11 +55,13 @@ g1-trial: $(ECO_FLOW)/6_final.odb $(G1_SDC)/dce_func.sdc
 # the grade's RTL and constraints, with the settings below. The floorplan script, and with it the
 # outline, pins and pin order, is the same.
 G1_RTL = $(addprefix $(G1_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-# setup margins kept in repair at placement, after the tree and at global route, and the mean
-# register latency of clk_core after the tree, estimated as the 900 MHz layout's tree stage
-# reported it (246.7 ps at SS on placement wires), so that the grade drops into the same tree
+# Setup margins kept in repair at placement, after the tree and at global route, and the mean
+# register latency of clk_core after the tree as the 900 MHz layout's tree stage reported it
+# (246.7 ps at SS on placement wires), so that the grade drops into the same tree. With the
+# 900 MHz clusters of 20 sinks within 40 um the grade's tree came out 11.6 ps longer, and
+# clusters of 30 within 60 um brought it to 247.6 ps.
 G1_SETTINGS := FLOW_PIN_TABLE=$(G1)/pins.txt FLOW_PLACE_SETUP_MARGIN=60 FLOW_TREE_SETUP_MARGIN=60 FLOW_ROUTE_SETUP_MARGIN=30 \
-    FLOW_TREE_CORE_LATENCY=246.7
+    FLOW_TREE_CORE_LATENCY=246.7 FLOW_TREE_CLUSTER_SIZE=30 FLOW_TREE_CLUSTER_DIAMETER=60
 g1_make = $(MAKE) --no-print-directory BUILD=$(G1_FLOW) SDC_FUNC=$(G1_SDC)/dce_func.sdc \
     SDC_SHIFT=$(G1_SDC)/dce_shift.sdc RTL="$(G1_RTL)" $(G1_SETTINGS)
 
