@@ -10,7 +10,8 @@ E3 were found while the plan was written, and row E4 by a testbench case
 written after RTL freeze, which changed the RTL for it. Row E5 is the fault
 that the release 1.1 change order fixes, and rows C1 to C6 come from a
 review of that change by a reviewer who was given only the interface and the
-change's plan. Each row gives the failing case,
+change's plan. Rows G1 to G5 are the risks of the release 1.2 speed grade
+at 1.0 GHz. Each row gives the failing case,
 its severity, the fix and the testbench run or layout run that shows the
 fix. Runs named here are the ``+test=`` runs of the testbench.
 
@@ -281,3 +282,48 @@ fix. Runs named here are the ``+test=`` runs of the testbench.
      - Each reset begins at the first edge that samples the pin low after
        one that sampled it high; the clear restarts after each reset.
      - ``core_reset``
+   * - G1
+     - At 1.0 GHz the increase timer's tick is 10% shorter with the reset
+       value of ``TIMER_PRESCALER``, and software that expects 13.75 us gets
+       12.376 us.
+     - major
+     - The interface and the integration notes give the tick at both
+       grades and the value 6874 for 13.75 us at 1.0 GHz.
+     - ``make g1-tick``: 12,376 ns at the reset value and 13,750 ns after
+       6874 is written, at 1.0 ns; ``make g1-tick-case`` fails at 1.111 ns
+   * - G2
+     - The top balances its tree to the block's insertion delay, so a grade
+       with another insertion delay is no drop-in.
+     - major
+     - The grade's flow delays the ``clk_core`` root up to the 900 MHz
+       tree's latency when it comes out short, and an own check compares the
+       mean insertion of both clocks at SS and FF with release 1.1's layout.
+     - ``make g1-insertion``, within 10 ps; ``make g1-insertion-case``
+       fails with the base 11 ps later
+   * - G3
+     - A copy of the constraints for the grade can drift from the 900 MHz
+       budgets.
+     - major
+     - make writes the grade's constraints from the 900 MHz ones, changing
+       the two periods alone, and the rule stops on a clock it does not find
+       once.
+     - sign-off's ``[[fault]]``: a kinder ingress budget in the 900 MHz
+       constraints alone fails the grade's ``sdc`` check;
+       ``make g1-constraints-case``
+   * - G4
+     - CI could judge the 900 MHz builds alone while the grade breaks.
+     - major
+     - ``make ci`` also runs sign-off's function checks on the grade at
+       1.0 ns, the grade's flow through placement with its checks, the
+       equivalence proof of its synthesized and placed netlists, the tick
+       run and the early check.
+     - ``make g1-ci``, part of ``make ci``
+   * - G5
+     - The flow scripts take the grade's settings, which could move the
+       released layouts.
+     - major
+     - Every setting defaults to the 900 MHz value, so the released builds
+       run the same commands.
+     - 900 MHz DEFs rebuilt after the change equal those before, byte for
+       byte; ``make signoff`` passes ``signoff/dce.toml`` and
+       ``signoff/dce_eco.toml``

@@ -499,3 +499,79 @@ Not checked here: the abstract and models in a top-level run, flat timing of
 the block inside a top, the hand-off constraints in a timer other than the
 layout tool's, and timing models of the shift mode, which the block does not
 provide.
+
+1.0 GHz grade
+-------------
+
+Release 1.2 adds a speed grade with ``clk_core`` at 1.0 GHz and ``clk_cfg``
+at 500 MHz, divided from ``clk_core`` and synchronous to it as above. Its
+function, ports, pins, pin order, outline, supply pins and scan chains are
+those of the 900 MHz part, so it takes the same place at the top. Its views
+are built by ``make g1-views`` into ``build/g1/views`` from the grade's final
+layout in ``build/g1/flow``, with the same checks, and the abstract, timing
+models and hand-off constraints are committed in ``views/1g/``. The abstract
+is identical to the 900 MHz one. The figures in this section come from the
+grade's layout built from commit ce52095.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 900 MHz
+     - 1.0 GHz
+   * - ``clk_core``, ``clk_cfg``
+     - 1.111 ns, 2.222 ns
+     - 1.000 ns, 2.000 ns
+   * - ``ing_*`` budget, share of the period
+     - 450 ps, 40.5%
+     - 450 ps, 45.0%
+   * - ``egr_*`` budget, share of the period
+     - 500 ps, 45.0%
+     - 500 ps, 50.0%
+   * - ``s_axi_*``, ``rst_*`` budget, share of the ``clk_cfg`` period
+     - 1.0 ns, 45.0%
+     - 1.0 ns, 50.0%
+   * - mean ``clk_core`` insertion, SS and FF
+     - 215.1 ps, 125.1 ps
+     - 216.8 ps, 125.1 ps
+   * - mean ``clk_cfg`` insertion, SS and FF
+     - 216.1 ps, 124.4 ps
+     - 208.8 ps, 119.3 ps
+   * - ``clk_core`` skew, SS and FF
+     - 36.6 ps, 31.0 ps
+     - 33.9 ps, 23.9 ps
+   * - SRAM clock pins, SS
+     - 102.3 to 232.1 ps
+     - 135.8 to 264.7 ps
+   * - timing models' ``clk_core`` tree path, SS, TT, FF
+     - 235.4, 176.3, 144.6 ps
+     - 264.3, 191.9, 151.3 ps
+   * - timing models' minimum ``clk_core`` period, SS
+     - 1,000.4 ps
+     - 941.5 ps
+   * - ``TIMER_PRESCALER`` reset value 6187
+     - tick 13.75 us
+     - tick 12.376 us; write 6874 for 13.75 us
+
+The insertion figures are the mean register latency on extracted wires, as
+in the clock table above, measured on release 1.1's layout and the grade's
+by ``make g1-insertion``, which fails on a difference of more than 10 ps.
+A top balanced to the 900 MHz block's mean insertion therefore takes the
+grade unchanged. The timing models' tree path is the latest clock sink,
+which in the grade is an SRAM clock pin 28 ps later than the latest
+flip-flop. A top whose tree builder balances a block to that path rather
+than to the mean gives the grade about 29 ps less insertion at SS than the
+900 MHz part, and must be balanced by hand.
+
+The grade draws 52.3 mW in the workload run, against 47.1 mW at 900 MHz,
+and its static drop is 1.11% (VSS, 1.10% on VDD) with the supply ideal along
+every M7 pin. Both take the specification's SRAM powers at 1.0 GHz (3.34 mW
+for each 256x128 macro and 2.23 mW for each 256x64 macro) and are estimates.
+
+The port budgets are the 900 MHz ones in nanoseconds, so the logic outside
+the block has the same time on every interface and the block takes the
+whole of the shorter period. The hand-off constraints of the grade name
+``u_issue.key_q[61]$_DFF_P_/CLK`` (``clk_core``) and
+``u_regs.timer_prescaler_value[9]$_DFF_P_/CLK`` (``clk_cfg``) as reference
+pins, resolved on the grade's layout at SS (217.2 and 209.4 ps against tree
+means of 217.2 and 209.2 ps).

@@ -25,12 +25,14 @@ Ports
      - in
      - 1
      -
-     - Engine clock, 900 MHz (1.111 ns).
+     - Engine clock, 900 MHz (1.111 ns), or 1.0 GHz (1.000 ns) in the
+       1.0 GHz grade.
    * - ``clk_cfg``
      - in
      - 1
      -
-     - Register clock, 450 MHz, divided from ``clk_core`` outside the block.
+     - Register clock, 450 MHz (500 MHz in the 1.0 GHz grade), divided
+       from ``clk_core`` outside the block.
        Its rising edges coincide with every second rising edge of
        ``clk_core``.
    * - ``rst_core_n``
@@ -383,7 +385,8 @@ within five cycles of it. Record updates keep the order of their visits.
 The queue holds ``INGRESS_DEPTH`` commands (20). ``ing_ready`` is low while
 the queue is full, while ``ENABLE`` is 0, and while the engine is in reset or
 clearing its SRAMs. With a command offered in every cycle, the engine accepts
-exactly one command every two cycles (450 M commands/s).
+exactly one command every two cycles (450 M commands/s at 900 MHz and
+500 M commands/s at 1.0 GHz).
 
 Registers
 ---------
@@ -453,7 +456,8 @@ OKAY.
      - ``TIMER_PRESCALER``
      - [15:0]
      - 6187
-     - A tick is this value plus one slots (13.75 us by default).
+     - A tick is this value plus one slots. The reset value gives 13.75 us
+       at 900 MHz and 12.376 us at 1.0 GHz, where 6874 gives 13.75 us.
    * - 0x100 to 0x12C
      - counters
      - [31:0]

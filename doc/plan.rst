@@ -35,6 +35,11 @@ Every flip-flop has a synchronous reset or none, since no ASAP7 scan
 flip-flop has an asynchronous one. Each domain's registered reset also opens
 every clock gate in that domain, so that gated banks see the reset.
 
+Release 1.2 adds a speed grade with ``clk_core`` at 1.0 GHz and ``clk_cfg``
+at 500 MHz, built from the same RTL and scripts with its own settings. Its
+plan, with the trial of the 900 MHz layout at the new clock, is in the
+document on the 1.0 GHz speed grade.
+
 Modes
 -----
 

@@ -136,3 +136,21 @@ trials ``scan1`` and ``bal1`` to ``bal6`` share the record
      - not measured (incremental route of three nets)
      - 0
      - 5,417
+   * - ``g1-trial``
+     - 739ac52
+     - release 1.1's routed layout timed at 1.0 GHz, SS and FF
+     - -0.4
+     - -0.4
+     - +17.9
+     - as 1.1
+     - as 1.1
+     - 5,417
+   * - ``g1-1.2``
+     - ce52095
+     - 1.0 GHz grade, GDS and full sign-off
+     - +80.6
+     - 0
+     - +16.5
+     - 5 (0 short of tracks)
+     - 0
+     - 5,428

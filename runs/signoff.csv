@@ -14,6 +14,21 @@ dce,setup_slack_ns,0.124914
 dce,synth_cells,25589
 dce,timed_endpoints,31592
 dce,wire_length_um,284313
+dce_1g,bench_latency_cycles,13
+dce_1g,bench_throughput_meps,500
+dce_1g,cell_area_um2,5427.89
+dce_1g,core_area_um2,25219.4
+dce_1g,die_area_um2,26650.4
+dce_1g,excepted_endpoints,0
+dce_1g,exceptions,4
+dce_1g,hold_slack_ns,0.0165
+dce_1g,latency_spread_cycles,0
+dce_1g,period_ns,1
+dce_1g,power_mw,52.3052
+dce_1g,setup_slack_ns,0.08059
+dce_1g,synth_cells,25566
+dce_1g,timed_endpoints,31592
+dce_1g,wire_length_um,287078
 dce_eco,bench_latency_cycles,13
 dce_eco,bench_throughput_meps,450.05
 dce_eco,cell_area_um2,5417.42

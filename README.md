@@ -6,13 +6,30 @@ there, and sends each queue pair its share of the record's rate. It takes flow
 setups, teardowns and congestion events from the receive parser at one command
 every two cycles, applies DCQCN-style rate rules with an increase-timer walker,
 and sends rate updates to the transmit pacer. The block is one flat level,
-`dce`, in ASAP7 at 900 MHz on a seven-metal stack, with 25,589 synthesized
-cells and eight SRAM macros. Being flat, its flat timing is the level's own
+`dce`, in ASAP7 on a seven-metal stack, with about 25,600 synthesized cells
+and eight SRAM macros. It comes in two speed grades: 900 MHz (releases 1.0
+and 1.1) and 1.0 GHz (release 1.2), which drops into the same place at the
+top. Being flat, its flat timing is the level's own
 timing.
 
-![routed layout](runs/eco-1.1/routed.png)
+![routed layout of the 1.0 GHz grade](runs/g1-1.2/routed.png)
 
 ## Status
+
+Release 1.2 is tag `v1.2`: the 1.0 GHz speed grade, described in
+[doc/grade.rst](doc/grade.rst). It is release 1.1's function (the 1.0 RTL
+with the change order's patch, applied to a copy in `build/g1/src`), laid
+out anew in `build/g1` by the same flow scripts with the grade's settings,
+for `clk_core` at 1.0 ns and `clk_cfg` at 2.0 ns. Its constraints are made
+by make from the 900 MHz ones, with the two periods alone changed. Its
+outline, pins and pin order are those of the 900 MHz layout, and its mean
+clock insertion is within 7.3 ps of release 1.1's at SS and FF. The port
+budgets stay in nanoseconds. The RTL is unchanged.
+
+The 1.0 GHz grade is **signed off**: run `g1-1.2` at commit ce52095 gave
+SIGNOFF PASS for `signoff/dce_1g.toml`, with the locked limits of the grade,
+and every own check, the insertion check and the timer tick run passed on the
+same layout. Its figures are in the second table below.
 
 Release 1.1 is tag `v1.1`. It is release 1.0 (tag `v1.0`, commit e9ee516)
 with one change, made by change order on the routed 1.0 database and
@@ -23,21 +40,19 @@ sender counted it as delivered. In 1.1 the ready is gated by the reset's pin
 capture, and no command is taken from E + 1 until the SRAM clear has ended.
 The change is one AND gate on the routed layout. The 1.0 RTL and scripts are
 unchanged: the RTL and testbench changes are patches in `eco/`, applied to a
-copy in `build/eco/src`, and the layout change is `flow/eco_ready.tcl`. The
-same change also made the hand-off SDCs stand alone and keyed the equivalence
-job's one reviewed finding by file and expression instead of line.
+copy in `build/eco/src`, and the layout change is `flow/eco_ready.tcl`.
 
-The design is **signed off** at 1.1: run `eco-1.1` at commit a8e5a7b gave
-SIGNOFF PASS for `signoff/dce_eco.toml` at `dce`, with the locked limits, and
-every own check passed on the same layout (`make own-eco`). The 1.0
-configuration `signoff/dce.toml` still gives SIGNOFF PASS on the 1.0 layout.
-The figures below come from run `eco-1.1` and its own checks. From a fresh
-clone of `v1.1` beside the locked files, `make signoff` gave SIGNOFF PASS for
-both configurations with `lock` judged, the change's equivalence job proved
-it, every own check passed, and `signoff run signoff/dce_eco.toml --release`
-gave SIGNOFF PASS (run `release-1.1`). The outline is
-fixed: a die of 206.496 x 129.060 um (26,650.4 um2) around a core of
-202.176 x 124.740 um (25,219.4 um2).
+Release 1.1 is **signed off**: run `eco-1.1` at commit a8e5a7b gave
+SIGNOFF PASS for `signoff/dce_eco.toml` at `dce`, and every own check passed
+on the same layout (`make own-eco`). The 1.0 configuration `signoff/dce.toml`
+still gives SIGNOFF PASS on the 1.0 layout. The flow scripts took the grade's
+settings as variables in release 1.2; every default is the 900 MHz value, and
+the 900 MHz DEFs rebuilt after that change are identical to those before.
+The 900 MHz figures below come from run `eco-1.1` and its own checks. The
+outline is fixed for both grades: a die of 206.496 x 129.060 um
+(26,650.4 um2) around a core of 202.176 x 124.740 um (25,219.4 um2).
+
+### 900 MHz, release 1.1
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -70,6 +85,31 @@ allowed depth, and nothing was added to reach a size. Sign-off's
 `synth_cells` of the 1.1 run (26,262) counts the patched RTL synthesized
 anew, the netlist that its `equiv` check compares with, not the layout.
 
+### 1.0 GHz, release 1.2
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup at SS, 5% OCV, 1.0 ns | >= 0 | +80.6 ps | g1-1.2 |
+| Hold at SS and FF | >= 0 | +16.5 ps | g1-1.2 |
+| Slew, capacitance, fanout | Liberty and SDC | no miss | g1-1.2 |
+| Throughput in the workload | >= 500 M/s | 500 M/s | g1-1.2 |
+| Latency, every command type | <= 14 cycles, no spread | 13 cycles, spread 0 | g1-1.2 |
+| Static IR drop | <= 3% | 1.11% | g1-1.2 |
+| Power in the workload (estimate) | none | 52.3 mW (47.1 mW at 900 MHz) | g1-1.2 |
+| Frozen ports, pins, pin order, outline against the 900 MHz layout | no change | no change | g1-1.2 |
+| Mean clock insertion against release 1.1, SS and FF | within 10 ps | within 7.3 ps | own check, g1-1.2 |
+| Timer tick at 1.0 ns, reset value and 6874 | 12,376 ns and 13,750 ns | 12,376 ns and 13,750 ns | own run, g1-1.2 |
+| Faults caught | every `[[fault]]` | 2 of 2 | g1-1.2 |
+| Coverage, lines and branches | >= 90% | 100% and 100% | g1-1.2 |
+| Mutants, all and control | >= 85%, >= 70% | 100%, 90% | g1-1.2 |
+| SLVT share of instances | <= 28% | 4.72% | own check, g1-1.2 |
+| Straps on M6 and M7 tracks | <= 25% each | 7.14% and 6.20% | own check, g1-1.2 |
+| Outline | the 900 MHz die | 1.600, 55.3% placed | own check, g1-1.2 |
+| Clock-gated flip-flops | >= 85% | 98.9% | own check, g1-1.2 |
+| Scan chains | 8, shift through each | 8 of 8 | own check, g1-1.2 |
+| Four-state reset | no unknown control output | 0 unknown | own check, g1-1.2 |
+| Cells | at most 52,000 | 25,566 synthesized | g1-1.2 |
+
 Open items and known weaknesses:
 - DRC ran on seven draws of 55 of the die's 273 windows on the 1.1 layout
   (default and `--seed` 2 to 7), with no violation. The windows that no draw
@@ -91,7 +131,17 @@ Open items and known weaknesses:
   (`doc/integration.rst`). There are no shift-mode timing models, and the
   views were not tried at a top.
 - Timing figures through the SRAMs rest on their typical-only view and are
-  estimates.
+  estimates, as are power and IR drop, which take the specification's SRAM
+  powers.
+- 1.0 GHz grade: DRC ran on the default draw of 55 of 273 windows only.
+  The grade's timing models give a `clk_core` tree path 29 ps longer at SS
+  than the 900 MHz models (264.3 against 235.4 ps), because one SRAM clock
+  pin is the latest sink; the mean register insertion, which the top
+  balances to, is within 7.3 ps (`doc/integration.rst`). The timer tick
+  run measures with `INCREASE_PERIOD` at 1 and all 1,024 records valid, so a
+  fault that tied the tick to the period setting would not show there.
+- The grade's sign-off takes about 35 minutes, 23 of them in its two faults,
+  of which the constraint fault times the layout again at every corner.
 
 ## Building and testing
 
@@ -101,12 +151,22 @@ on the change order's patched copy, the stack
 derivation's check and its bad case, the flow through global placement with
 its stage checks and the floorplan and scan check, the equivalence checks
 of the synthesized and the placed netlist (only a proof passes) with the
-job's finding cases, and sign-off's early check on the placed DEF.
+job's finding cases, and sign-off's early check on the placed DEF. For the
+1.0 GHz grade it runs the same set (`make g1-ci`): sign-off's function
+checks at 1.0 ns (mutants are left out while the grade's RTL is release
+1.1's, which the change order's run already mutates), the constraint rule
+and its case, the timer tick run and its case, the grade's flow through
+placement with its checks, and the equivalence proofs and early check on
+the grade's netlists. The grade's pins come from the routed 900 MHz layout,
+so CI also routes that layout.
 
 | Command | What it does |
 |---|---|
 | `make` | the layout to GDS, with pictures after placement, tree and routing |
-| `make signoff` | rebuilds the level to GDS, applies the change order, builds the views, runs `signoff run` on `signoff/dce.toml` and `signoff/dce_eco.toml`, the change's equivalence job and the own checks on the change's layout |
+| `make signoff` | rebuilds the level to GDS, applies the change order, builds the views, runs `signoff run` on `signoff/dce.toml` and `signoff/dce_eco.toml`, the change's equivalence job and the own checks on the change's layout, then the 1.0 GHz grade's (`make g1-signoff`) |
+| `make g1`, `make g1-views` | the 1.0 GHz grade to GDS in `build/g1/flow`, and its hand-off views in `build/g1/views` |
+| `make g1-signoff` | `signoff run signoff/dce_1g.toml`, the insertion check, the timer tick run with their cases, and the own checks on the grade's layout |
+| `make g1-trial` | release 1.1's layout timed under the grade's constraints |
 | `make eco`, `make eco-equivalence` | the change order on the routed 1.0 database, and its final netlist proved against the patched RTL |
 | `make own-eco` | the project's own checks on the change's layout |
 | `make ci` | the CI checks above |
@@ -127,4 +187,5 @@ ASAP7 platform under `$FLOW_HOME`.
 - [doc/integration.rst](doc/integration.rst): pins, supply, clocks, budgets and the hand-off views
 - [doc/design_review.rst](doc/design_review.rst): the review table
 - [doc/eco.rst](doc/eco.rst): the release 1.1 change order
+- [doc/grade.rst](doc/grade.rst): the release 1.2 speed grade at 1.0 GHz
 - [runs/runs.rst](runs/runs.rst): the layout runs and their records
