@@ -154,3 +154,12 @@ trials ``scan1`` and ``bal1`` to ``bal6`` share the record
      - 5 (0 short of tracks)
      - 0
      - 5,428
+   * - ``release-1.2``
+     - f75fdac (``v1.2``)
+     - three configurations, full sign-off, and --release of the grade, clean clone
+     - +80.6
+     - 0
+     - +16.5
+     - 5 (0 short of tracks)
+     - 0
+     - 5,428

@@ -72,5 +72,6 @@ and the static drop is 1.11% (VSS, 1.10% on VDD) against 1.00%. Both rest
 on the SRAM powers of the specification (3.34 and 2.23 mW at 1.0 GHz) and
 are estimates.
 
-DRC ran on the default draw of 55 of the die's 273 windows, with no
-violation; the other windows were not checked.
+DRC ran on the default draw of 55 of the die's 273 windows and on
+``--seed`` 2 to 4, with no violation in any draw; the windows that no draw
+took were not checked.

@@ -29,7 +29,14 @@ budgets stay in nanoseconds. The RTL is unchanged.
 The 1.0 GHz grade is **signed off**: run `g1-1.2` at commit ce52095 gave
 SIGNOFF PASS for `signoff/dce_1g.toml`, with the locked limits of the grade,
 and every own check, the insertion check and the timer tick run passed on the
-same layout. Its figures are in the second table below.
+same layout. Its figures are in the second table below. From a fresh clone
+of `v1.2` (commit f75fdac) beside the locked files, `make signoff` gave
+SIGNOFF PASS for `signoff/dce.toml`, `signoff/dce_eco.toml` and
+`signoff/dce_1g.toml`, with `lock` judged and `record` 17 of 17 in each,
+and every own check, the change's equivalence job, the insertion check and
+the tick run passed; `signoff run signoff/dce_1g.toml --release` gave
+SIGNOFF PASS (run `release-1.2`). The clone's three final DEFs are identical
+to those of the working builds.
 
 Release 1.1 is tag `v1.1`. It is release 1.0 (tag `v1.0`, commit e9ee516)
 with one change, made by change order on the routed 1.0 database and
@@ -133,7 +140,8 @@ Open items and known weaknesses:
 - Timing figures through the SRAMs rest on their typical-only view and are
   estimates, as are power and IR drop, which take the specification's SRAM
   powers.
-- 1.0 GHz grade: DRC ran on the default draw of 55 of 273 windows only.
+- 1.0 GHz grade: DRC ran on four draws of 55 of 273 windows (default and
+  `--seed` 2 to 4), with no violation; undrawn windows were not checked.
   The grade's timing models give a `clk_core` tree path 29 ps longer at SS
   than the 900 MHz models (264.3 against 235.4 ps), because one SRAM clock
   pin is the latest sink; the mean register insertion, which the top
