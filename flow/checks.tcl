@@ -15,8 +15,38 @@ proc check_endpoints {} {
     check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay
     set log [utl::redirectStringEnd]
     puts -nonewline $log
-    set gaps [regexp -all -line {^Warning: There (are|is) \d+} $log]
+    set sections {}
+    foreach line [split $log "\n"] {
+        if {[regexp {^Warning: There (are|is) \d+} $line]} {
+            lappend sections $line {}
+        } elseif {[llength $sections] && [string trim $line] ne ""} {
+            lset sections end [concat [lindex $sections end] [list [string trim $line]]]
+        }
+    }
+    # pins of spare flops, and pins that spare flops drive, are untimed behind shut spare gates
+    set gaps 0
+    foreach {warning pins} $sections {
+        set others [lmap pin $pins {
+            if {[string match spare_* $pin] || [spare_driven $pin]} continue
+            set pin
+        }]
+        if {[llength $others] || ![llength $pins]} {
+            incr gaps
+        } else {
+            puts "spare cells: $warning, all behind shut spare gates"
+        }
+    }
     if {$gaps} { error "constraints leave $gaps kinds of untimed pins" }
+}
+
+# a pin driven by a spare flop, which its shut gate never clocks in the functional mode
+proc spare_driven {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} { return 0 }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        if {[string match spare_*_flop_* [get_full_name $driver]]} { return 1 }
+    }
+    return 0
 }
 
 # macros placed inside the core, on the grid, in R0 or MY, apart from each other

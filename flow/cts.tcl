@@ -10,13 +10,24 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_wire_rc -clock -layer M5
 
 # sram clock pins come off before the tree, because the tree builder would give the
-# macros a tree of their own that arrives well before the registers
+# macros a tree of their own that arrives well before the registers. Where a clock gate of its
+# own drives the macro, the gate's clock pin comes off instead.
+proc sram_gate {pin} {
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICGx8DC* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
-    lappend macro_clocks $inst [[$pin getNet] getName]
-    $pin disconnect
+    set gate [sram_gate $pin]
+    set sink [expr {$gate eq "" ? $pin : [$gate findITerm CLK]}]
+    lappend macro_clocks $inst $gate [[$sink getNet] getName]
+    $sink disconnect
 }
 
 # clock trees for clk_core and clk_cfg
@@ -59,9 +70,11 @@ foreach inst [$block getInsts] {
 }
 
 # each sram clock pin gets a buffer of its own at its pin, on the input of the nearest leaf
-# buffer of its tree, so that it arrives with the registers and no register leaf carries it
+# buffer of its tree, so that it arrives with the registers and no register leaf carries it.
+# A gated sram's gate takes the place of that buffer.
 set count 0
-foreach {inst source} $macro_clocks {
+set gated {}
+foreach {inst gate source} $macro_clocks {
     set pin [$inst findITerm clk]
     lassign [centre [$pin getBBox]] px py
     set best ""
@@ -79,15 +92,25 @@ foreach {inst source} $macro_clocks {
     foreach iterm [$best getITerms] {
         if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
     }
+    set box [$inst getBBox]
+    set x [expr {$px - [$box xMin] < [$box xMax] - $px ? [$box xMin] - 2 * $dbu : [$box xMax] + 2 * $dbu}]
+    set y [expr {min($py, [[$block getCoreArea] yMax] - $dbu)}]
+    if {$gate ne ""} {
+        [$gate findITerm CLK] connect [[$leaf findITerm A] getNet]
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        lappend gated $inst $gate $leaf
+        puts [format "sram clock: %s through %s from %s, %.1f um away" [$inst getName] [$gate getName] \
+            [$leaf getName] [expr {$best_distance / double($dbu)}]]
+        continue
+    }
     set buffer [odb::dbInst_create $block [$leaf getMaster] sram_clock_buffer_$count]
     set net [odb::dbNet_create $block sram_clock_$count]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    set box [$inst getBBox]
-    set x [expr {$px - [$box xMin] < [$box xMax] - $px ? [$box xMin] - 2 * $dbu : [$box xMax] + 2 * $dbu}]
-    $buffer setLocation $x [expr {min($py, [[$block getCoreArea] yMax] - $dbu)}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts [format "sram clock: %s from %s, %.1f um away" [$inst getName] [$leaf getName] [expr {$best_distance / double($dbu)}]]
     incr count
@@ -109,6 +132,8 @@ proc mean_latency {clock} {
     set count 0
     foreach register [all_registers -clock $clock -edge_triggered -cells] {
         if {[[[sta::sta_to_db_inst $register] getMaster] isBlock]} continue
+        # spare flops stay behind closed gates
+        if {[string match spare_* [get_full_name $register]]} continue
         foreach pin [get_pins -of_objects $register -filter "is_clock == 1"] {
             set total [expr {$total + [get_property $pin arrival_max_rise]}]
             incr count
@@ -128,6 +153,55 @@ proc delay_root {port} {
     estimate_parasitics -placement
 }
 
+# A gated sram's gate moves to the tree net near its macro that arrives earlier than the
+# registers by the gate's insertion, since the leaf input that it starts on arrives up to
+# 110 ps early where the leaf drives a long net.
+proc arrival {pin} {
+    get_property [sta::find_pin $pin] arrival_max_rise
+}
+if {[llength $gated]} {
+    set tree_nets {}
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        if {[tree_root $net] ne "clk_core"} continue
+        lappend tree_nets $net [$inst getName] [centre [$output getBBox]]
+    }
+    set registers [mean_latency clk_core]
+    foreach {inst gate leaf} $gated {
+        set name [$gate getName]
+        set insertion [expr {[arrival $name/GCLK] - [arrival $name/CLK]}]
+        set target [expr {$registers - $insertion}]
+        lassign [centre [[$gate findITerm CLK] getBBox]] gx gy
+        set best ""
+        set best_cost Inf
+        foreach {net driver place} $tree_nets {
+            lassign $place x y
+            set distance [expr {(abs($x - $gx) + abs($y - $gy)) / double($dbu)}]
+            if {$distance > [setting SRAM_GATE_REACH 60]} continue
+            set cost [expr {abs([arrival $driver/Y] + 0.3 * $distance - $target)}]
+            if {$cost < $best_cost} {
+                set best $net
+                set best_cost $cost
+            }
+        }
+        if {$best ne ""} {
+            set clock_pin [$gate findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect $best
+        }
+    }
+    estimate_parasitics -placement
+    foreach {inst gate leaf} $gated {
+        set name [$gate getName]
+        puts [format "sram gate: %s on %s, insertion %.1f ps, macro clock %.1f ps against %.1f ps of the registers" \
+            $name [[[$gate findITerm CLK] getNet] getName] [expr {[arrival $name/GCLK] - [arrival $name/CLK]}] \
+            [arrival [$inst getName]/clk] [mean_latency clk_core]]
+    }
+}
+
 # A grade that drops into the place of another keeps its mean register latency of clk_core,
 # which the top balances its tree to: when the tree comes out short of the setting, the root
 # is delayed by whole buffers up to it. Without the setting, the tree stands as built.
@@ -143,9 +217,44 @@ if {$core_latency ne ""} {
 }
 
 set delays 0
-while {[mean_latency clk_core] - [mean_latency clk_cfg] > 10.0 && $delays < 12} {
-    delay_root clk_cfg
-    incr delays
+set cfg_latency [setting TREE_CFG_LATENCY ""]
+if {$cfg_latency eq ""} {
+    while {[mean_latency clk_core] - [mean_latency clk_cfg] > 10.0 && $delays < 12} {
+        delay_root clk_cfg
+        incr delays
+    }
+} else {
+    # held to the part replaced instead: whole buffers while the next one, by the step of the one
+    # before, brings clk_cfg nearer to the setting
+    set step 0.0
+    while {$delays < 12} {
+        set before [mean_latency clk_cfg]
+        if {$step == 0.0 ? $before >= $cfg_latency : abs($cfg_latency - $before - $step) >= abs($cfg_latency - $before)} break
+        delay_root clk_cfg
+        incr delays
+        set step [expr {[mean_latency clk_cfg] - $before}]
+    }
+
+    # the buffer at the port in the flavour and size that lands nearest to the setting, since one
+    # buffer is a step of 20 to 26 ps
+    set port_loads [lmap iterm [[[$block findBTerm clk_cfg] getNet] getITerms] {[$iterm getInst] getName}]
+    set buffer [$block findInst [lsearch -inline -glob $port_loads clk_cfg_delay*]]
+    if {$buffer ne "NULL"} {
+        set best [[$buffer getMaster] getName]
+        set best_gap [expr {abs($cfg_latency - [mean_latency clk_cfg])}]
+        foreach master {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            set gap [expr {abs($cfg_latency - [mean_latency clk_cfg])}]
+            if {$gap < $best_gap} {
+                set best $master
+                set best_gap $gap
+            }
+        }
+        $buffer swapMaster [[ord::get_db] findMaster $best]
+        estimate_parasitics -placement
+        puts "clk_cfg: [$buffer getName] as $best"
+    }
 }
 puts [format "clk_cfg: %d delay buffers, mean register latency %.1f ps against %.1f ps of clk_core" \
     $delays [mean_latency clk_cfg] [mean_latency clk_core]]

@@ -25,11 +25,16 @@ puts -nonewline $log
 
 # overflow that the route left: the sum over the congested edges of its report
 set overflow 0
-set channel [open $build/5_1_grt_congestion_final.rpt]
-foreach {match count} [regexp -all -inline {congestion:(\d+)} [read $channel]] {
-    incr overflow $count
+# the router writes no report when no edge is congested, and its final table then shows none
+if {[file exists $build/5_1_grt_congestion_final.rpt]} {
+    set channel [open $build/5_1_grt_congestion_final.rpt]
+    foreach {match count} [regexp -all -inline {congestion:(\d+)} [read $channel]] {
+        incr overflow $count
+    }
+    close $channel
+} elseif {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+0 /\s+0 /\s+0$} $log]} {
+    error "no congestion report, and the final table shows congested edges"
 }
-close $channel
 
 # edges short of real tracks: the router tells apart edges over the adjusted capacity that
 # still have free tracks, and without it every edge over counts

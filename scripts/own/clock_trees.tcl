@@ -43,6 +43,8 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     set flops {}
     set macros {}
     foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
+        # spare flops stay behind closed gates
+        if {[string match spare_* [get_full_name $pin]]} continue
         set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
         if {$master ne "NULL" && [$master isBlock]} {
             lappend macros [latency $pin]
@@ -63,5 +65,17 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
         puts [format "FIGURE %s_%s_sram_min_ps %.1f" $clock $label [tcl::mathfunc::min {*}$macros]]
         puts [format "FIGURE %s_%s_sram_max_ps %.1f" $clock $label [tcl::mathfunc::max {*}$macros]]
     }
+}
+
+# sram clock gates, from the gate's clock pin to the macro's
+set gate_delays {}
+foreach inst [$block getInsts] {
+    if {![string match ICGx8DC* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    lappend gate_delays [expr {[latency [sta::find_pin $name/GCLK]] - [latency [sta::find_pin $name/CLK]]}]
+}
+if {[llength $gate_delays]} {
+    puts [format "FIGURE sram_gate_%s_insertion_min_ps %.1f" $label [tcl::mathfunc::min {*}$gate_delays]]
+    puts [format "FIGURE sram_gate_%s_insertion_max_ps %.1f" $label [tcl::mathfunc::max {*}$gate_delays]]
 }
 puts "PASS clock trees measured at $corner on extracted wires"
