@@ -93,7 +93,7 @@ LOAD := flow/load.tcl flow/checks.tcl $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT) $
 # settings that the flow scripts read from the environment as FLOW_NAME; a build that sets none
 # runs with the 900 MHz layout's values
 FLOW_SETTING_NAMES := PIN_TABLE PLACE_DENSITY PLACE_SETUP_MARGIN TREE_MAX_SKEW TREE_CLUSTER_SIZE TREE_CLUSTER_DIAMETER \
-    TREE_CORE_LATENCY TREE_SETUP_MARGIN HOLD_MARGIN ROUTE_SETUP_MARGIN
+    TREE_CORE_LATENCY TREE_CFG_LATENCY TREE_SETUP_MARGIN HOLD_MARGIN ROUTE_SETUP_MARGIN SPARE_PITCH
 FLOW_SETTINGS := $(foreach name,$(FLOW_SETTING_NAMES),$(if $(FLOW_$(name)),FLOW_$(name)=$(FLOW_$(name))))
 export $(addprefix FLOW_,$(FLOW_SETTING_NAMES))
 LAYOUT_SETTINGS := $(LAYOUT) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS) $(CELL_LEFS) $(MACRO_LEFS) $(PLACE_DONT_USE) $(FLOW_SETTINGS)
@@ -108,7 +108,7 @@ endef
 $(eval $(call stage,2_1_floorplan,flow/floorplan.tcl,synth,$(BUILD)/1_synth.v))
 $(eval $(call stage,2_2_scan_swap,flow/scan_swap.tcl,2_1_floorplan,$(BUILD)/2_1_floorplan.odb))
 $(eval $(call stage,2_3_power,flow/power.tcl,2_2_scan_swap,$(BUILD)/2_2_scan_swap.odb))
-$(eval $(call stage,3_1_place,flow/place.tcl,2_3_power,$(BUILD)/2_3_power.odb))
+$(eval $(call stage,3_1_place,flow/place.tcl,2_3_power,$(BUILD)/2_3_power.odb,$(if $(FLOW_SPARE_PITCH),flow/spares.tcl)))
 $(eval $(call stage,3_2_scan_stitch,flow/scan_stitch.tcl,3_1_place,$(BUILD)/3_1_place.odb))
 $(eval $(call stage,3_3_repair,flow/repair.tcl,3_2_scan_stitch,$(BUILD)/3_2_scan_stitch.odb))
 $(eval $(call stage,4_1_cts,flow/cts.tcl,3_3_repair,$(BUILD)/3_3_repair.odb,flow/scan_enable.tcl))
@@ -219,4 +219,5 @@ clean-flow:
 include scripts/own/own.mk
 include eco/eco.mk
 include grade/grade.mk
+include lp/lp.mk
 include scripts/views.mk
