@@ -56,7 +56,7 @@ run = $(1) > $(BUILD)/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(2).log; $(call su
 .PHONY: all flow layout gds pictures stack check-stack check-stack-case synth floorplan place cts \
         route equivalence equivalence-placed equivalence-cases check-tools check-floorplan check-floorplan-case signoff signoff-early ci \
         picture clean-flow FORCE
-all: gds pictures eco g1
+all: gds pictures eco g1 lp
 flow: $(BUILD)/3_3_repair.def
 layout: $(BUILD)/6_final.def
 gds: $(BUILD)/6_final.gds
@@ -192,13 +192,15 @@ $(eval $(call picture,routed,6_final))
 picture: pictures
 
 # the full sign-off of release 1.0 and of the change order on it, then the change's equivalence
-# job and the project's own checks on the change's layout, then the 1.0 GHz grade's; any failing fails
+# job and the project's own checks on the change's layout, then the 1.0 GHz grade's and the
+# low-power part's; any failing fails
 signoff: gds eco views
 	status=0; signoff run signoff/dce.toml || status=$$?; \
 	signoff run signoff/dce_eco.toml || status=$$?; \
 	$(MAKE) eco-equivalence || status=1; \
 	$(MAKE) own-eco || status=1; \
 	$(MAKE) g1-signoff || status=1; \
+	$(MAKE) lp-signoff || status=1; \
 	exit $$status
 
 # continuous integration: sign-off's function checks, also on the change order's patched copy,
@@ -213,6 +215,7 @@ ci:
 	$(MAKE) equivalence equivalence-placed equivalence-cases
 	signoff run signoff/dce.toml --early $(BUILD)/3_3_repair.def -j 8 --out build/signoff/ci.early
 	$(MAKE) g1-ci
+	$(MAKE) lp-ci
 
 clean-flow:
 	rm -rf $(BUILD)

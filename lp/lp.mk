@@ -106,22 +106,25 @@ own-lp: lp
 	$(MAKE) --no-print-directory own-checks OWN=$(LP_OWN) OWN_DEF=$(LP_FLOW)/6_final.def \
 	    OWN_NETLIST=$(LP_FLOW)/6_final.v OWN_GDS=$(LP_FLOW)/6_final.gds
 
-# The part's part of continuous integration: sign-off's function checks with mutants, the spare
-# cell check's case, the flow through placement with its checks, equivalence of the synthesized and
-# the placed netlist, and sign-off's early check on the placed DEF. The pins come from release
-# 1.1's final layout.
+# The part's part of continuous integration: sign-off's function checks with mutants, the gate
+# enable proof and its case, the flow through placement with its checks, the spare-cell check and
+# its cases on the placed DEF, equivalence of the synthesized and the placed netlist, and
+# sign-off's early check on the placed DEF. The pins come from release 1.1's final layout.
 lp-ci: lp-source
 	signoff run signoff/dce_lp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci.lp
+	$(MAKE) --no-print-directory lp-gate-proof lp-gate-proof-case
 	$(MAKE) --no-print-directory lp-make LP_GOAL="flow check-floorplan check-floorplan-case equivalence equivalence-placed"
-	$(MAKE) --no-print-directory lp-spares SPARES_DEF=$(LP_FLOW)/3_3_repair.def
+	$(MAKE) --no-print-directory lp-spares lp-spares-case SPARES_DEF=$(LP_FLOW)/3_3_repair.def
 	signoff run signoff/dce_lp.toml --early $(LP_FLOW)/3_3_repair.def -j 8 --out build/signoff/ci.lp.early
 
-# the part's sign-off, its drop-in insertion check with its case, the spare cell check with its
-# case, and the own checks on its layout
+# the part's sign-off, its drop-in insertion check, the gate enable proof, the spare-cell check
+# and the duty run, each with its case where it has one, and the own checks on its layout
 lp-signoff: lp lp-views
 	status=0; signoff run signoff/dce_lp.toml || status=$$?; \
 	$(MAKE) --no-print-directory lp-insertion lp-insertion-case || status=1; \
+	$(MAKE) --no-print-directory lp-gate-proof lp-gate-proof-case || status=1; \
 	$(MAKE) --no-print-directory lp-spares lp-spares-case || status=1; \
+	$(MAKE) --no-print-directory lp-duty || status=1; \
 	$(MAKE) --no-print-directory own-lp || status=1; \
 	exit $$status
 
