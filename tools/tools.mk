@@ -11,7 +11,7 @@ SIMULATE = poppy sim --threads 4
 export LAYOUT_HOOKS = tools/layout_hooks.tcl
 
 # the tools that the flow and its checks call, all installed with the machine
-TOOLS := gatesyn laypnr eqcheck poppy verilator openroad signoff tclsh
+TOOLS := gatesyn laypnr eqcheck poppy verilator openroad yosys signoff tclsh
 check-tools:
 	@for tool in $(TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 	@echo "tools found: $(TOOLS)"
