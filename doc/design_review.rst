@@ -11,7 +11,7 @@ written after RTL freeze, which changed the RTL for it. Row E5 is the fault
 that the release 1.1 change order fixes, and rows C1 to C6 come from a
 review of that change by a reviewer who was given only the interface and the
 change's plan. Rows G1 to G5 are the risks of the release 1.2 speed grade
-at 1.0 GHz. Each row gives the failing case,
+at 1.0 GHz, and rows L1 to L7 those of the release 1.3 low-power part. Each row gives the failing case,
 its severity, the fix and the testbench run or layout run that shows the
 fix. Runs named here are the ``+test=`` runs of the testbench.
 
@@ -327,3 +327,69 @@ fix. Runs named here are the ``+test=`` runs of the testbench.
      - 900 MHz DEFs rebuilt after the change equal those before, byte for
        byte; ``make signoff`` passes ``signoff/dce.toml`` and
        ``signoff/dce_eco.toml``
+   * - L1
+     - A table way's exact read enable depends on back-pointer read data of
+       the same cycle. A gate enable that comes a cycle late leaves the
+       macro unclocked at the read, and the capture takes the old word.
+     - critical
+     - The way's gate opens on an enable built from flip-flops that holds
+       the exact enable term by term, and ``ce_in`` keeps the exact one. Each
+       wrapper asserts that a high chip enable finds its gate open.
+     - sign-off's ``[[fault]]`` with the way enable registered fails the
+       testbench (``workload``); ``make lp-gate-proof`` proves the assertion
+       and ``make lp-gate-proof-case`` fails on the late enable
+   * - L2
+     - A 1x gate in front of a macro's clock pin (about 28 fF with its wire)
+       takes about 200 ps at SS and misses the clock slew limit, and a gate
+       hung on a register leaf clocks the macro late by its own insertion,
+       which moves hold at the 848 macro input pins.
+     - major
+     - Each wrapper instantiates ``ICGx8DC_ASAP7_75t_R``. The tree stage
+       hangs each gate on the tree net whose arrival is nearest the register
+       mean less the gate's insertion, and hold is repaired at FF with the
+       new arrivals.
+     - run ``lp-1.3``: gate insertion 43 to 50 ps at SS, macro clock pins
+       210 to 243 ps against a register mean of 219 ps; sign-off's
+       ``slack`` and ``electrical`` checks
+   * - L3
+     - Spare flops behind shut gates could drop out of the chains, or be
+       clocked in the functional mode, or leave the gating share short.
+     - major
+     - Each spare flop is a scan flop in a chain behind its own gate, with
+       the enable on a low tie and the test enable on ``scan_en``. The shift
+       constraints set the tied enables to 1, which is the clock that the
+       open gate passes in that mode.
+     - own scan shift and gating checks on the part's layout; sign-off's
+       ``constrained`` check
+   * - L4
+     - The kit has no multiplexer cell, so a metal-only change that needs a
+       multiplexer would find no spare for it.
+     - minor
+     - Each group holds two ``AO22`` and two ``OA22`` cells and three
+       inverters, and one of each with an inverter on the select stands in
+       for a multiplexer.
+     - ``make lp-spares`` checks each group's mix and fails on the cases of
+       ``make lp-spares-case``
+   * - L5
+     - Gated macros, a new tree stage and spare gates move the clock
+       insertion, so the part would not drop into release 1.1's place.
+     - major
+     - The part's flow holds ``clk_core`` to at least 246.7 ps and
+       ``clk_cfg`` nearest to 250.7 ps on placement wires, the 900 MHz
+       tree's figures.
+     - ``make lp-insertion``, within 10 ps of release 1.1 at SS and FF;
+       ``make lp-insertion-case``
+   * - L6
+     - Gates held open by a fault in the enables would leave the part at
+       release 1.1's power with every check passing.
+     - major
+     - The power goal is judged by sign-off on the part's layout.
+     - sign-off's ``[[fault]]`` with every gate held open fails the
+       ``power_mw`` goal
+   * - L7
+     - The new flow steps could move the released layouts.
+     - major
+     - Each new step runs only under a setting that the released builds do
+       not give.
+     - 900 MHz, change order and 1.0 GHz DEFs rebuilt after the change equal
+       those of release 1.2, byte for byte

@@ -575,3 +575,86 @@ whole of the shorter period. The hand-off constraints of the grade name
 ``u_regs.timer_prescaler_value[9]$_DFF_P_/CLK`` (``clk_cfg``) as reference
 pins, resolved on the grade's layout at SS (217.2 and 209.4 ps against tree
 means of 217.2 and 209.2 ps).
+
+Low-power 900 MHz part
+----------------------
+
+Release 1.3 is the 900 MHz part with its SRAM clocks gated by their chip
+enables and with spare cells for metal-only changes. Its function, ports,
+pins, pin order, outline, supply pins, clocks, budgets and scan chains are
+those of release 1.1, so it takes the same place at the top. Its views are
+built by ``make lp-views`` into ``build/lp/views`` from the part's final
+layout in ``build/lp/flow``, with the same checks, and the abstract, timing
+models and hand-off constraints are committed in ``views/lp/``. The figures
+in this section come from the part's layout of run ``lp-1.3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Low-power part
+   * - power in the workload run, TT (estimate)
+     - 47.08 mW
+     - 35.25 mW
+   * - static IR drop, worst rail (estimate)
+     - 1.00%
+     - 0.65%
+   * - mean ``clk_core`` insertion, SS and FF
+     - 215.1 ps, 125.1 ps
+     - 219.4 ps, 125.5 ps
+   * - mean ``clk_cfg`` insertion, SS and FF
+     - 216.1 ps, 124.4 ps
+     - 219.1 ps, 124.2 ps
+   * - ``clk_core`` skew, SS and FF
+     - 36.6 ps, 31.0 ps
+     - 52.2 ps, 26.3 ps
+   * - SRAM clock pins, SS
+     - 102.3 to 232.1 ps
+     - 210.2 to 242.5 ps
+   * - SRAM gate insertion, SS and FF
+     - no gate
+     - 43.2 to 50.3 ps, 19.6 to 22.8 ps
+   * - timing models' ``clk_core`` tree path, SS, TT, FF
+     - 235.4, 176.3, 144.6 ps
+     - 248.4, 181.5, 144.4 ps
+   * - timing models' minimum ``clk_core`` period, SS
+     - 1,000.4 ps
+     - 995.0 ps
+
+The insertion figures are the mean register latency on extracted wires,
+measured on release 1.1's layout and the part's by ``make lp-insertion``,
+which fails on a difference of more than 10 ps. A top balanced to release
+1.1's mean insertion therefore takes the part unchanged. Each SRAM clock pin
+is driven by its own gate, placed at the pin, and its arrival lies within the
+register spread. The power and IR figures take the specification's SRAM
+powers and the SRAMs' typical-only views, and are estimates.
+
+The hand-off constraints of the part name ``u_issue.key_q[54]$_DFF_P_/CLK``
+(``clk_core``) and ``u_regs.timer_prescaler_value[7]$_DFF_P_/CLK``
+(``clk_cfg``) as reference pins, resolved on the part's layout at SS.
+
+Spare cells
+~~~~~~~~~~~
+
+The part holds 480 spare cells in 30 groups on a grid of 22.61 x 20.79 um
+over the standard-cell area, every standard cell within 20 um of a group.
+Each group holds two ``NAND2x1``, two ``NOR2x1``, three ``INVx1``, two
+``AO22x1``, two ``OA22x2`` and one ``BUFx2``, a ``TIELOx1`` and a ``TIEHIx1``
+that hold their inputs, and one ``SDFHx1`` behind its own ``ICGx1``. Outputs
+are open. An ``AO22`` or ``OA22`` with an inverter on its select takes the
+place of a multiplexer, which the kit lacks. Every spare cell is placed
+FIXED, and a metal-only change uses the cells in place.
+
+The spare flop is in a scan chain, with its D on the low tie. Its gate's
+enable is on the low tie and its test enable on ``scan_en``, so the flop
+holds in ``func`` and shifts in ``shift``. A metal-only change turns the flop
+on by moving the gate's enable to the group's high tie. The timer holds a
+gate shut when its enable is tied low, whatever the test enable, so a top
+that times the block flat in ``shift`` adds the part's line
+``set_case_analysis 1 [get_pins spare_*_gate_0/ENA]``
+(``constraints/dce_lp_spares.sdc``), or the spare flops' shift paths go
+untimed. The list of every spare cell with its place is generated from the
+final layout by ``make lp-spare-list``:
+
+.. include:: spare_cells.rst

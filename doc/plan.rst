@@ -40,6 +40,11 @@ at 500 MHz, built from the same RTL and scripts with its own settings. Its
 plan, with the trial of the 900 MHz layout at the new clock, is in the
 document on the 1.0 GHz speed grade.
 
+Release 1.3 is a low-power 900 MHz part that gates each SRAM's clock by its
+chip enable and carries spare cells for metal-only changes. Its plan, with
+the power of release 1.1 by group and macro, is in the document on the
+low-power part.
+
 Modes
 -----
 
