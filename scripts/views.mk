@@ -80,21 +80,29 @@ $(eval $(call timing_view,ff,FF))
 # hand-off netlist and parasitics against the mode's own constraints on the final database. At FF
 # only hold is compared, because the helper picks another register there.
 handoff_corner = VIEW_CORNER=$(1) VIEW_LIBS="$($(1)_LIBS) $(MACRO_LIBS)" VIEW_SPEF=$(VIEWS)/dce.spef
-project_slack = $(call handoff_corner,$(2)) VIEW_MODE=$(1) VIEW_SDC=constraints/dce_$(1).sdc \
+VIEW_SDC_func = $(SDC_FUNC)
+VIEW_SDC_shift = $(SDC_SHIFT)
+project_slack = $(call handoff_corner,$(2)) VIEW_MODE=$(1) VIEW_SDC=$(VIEW_SDC_$(1)) \
     VIEW_SLACK=$(VIEWS)/dce_$(1)_$(2).slack $(view_tool) scripts/views/project_slack.tcl
 check_handoff = $(call handoff_corner,$(2)) VIEW_MODE=$(1) VIEW_SDC=$(3) VIEW_NETLIST=$(VIEWS)/dce.v \
     VIEW_SLACK=$(VIEWS)/dce_$(1)_$(2).slack VIEW_COMPARE="$(4)" $(view_tool) scripts/views/check_handoff_sdc.tcl
 SS_COMPARED := setup hold input_setup input_hold output_setup output_hold
 FF_COMPARED := hold
 
-$(VIEWS)/dce_%.sdc: constraints/dce_%.sdc $(VIEWS)/dce.v $(VIEWS)/dce.spef $(VIEWS_SOURCE)/6_final.odb \
+# the constraints of each mode as the build gives them, so that a part with other periods or
+# lines of its own hands off its own
+define handoff_sdc
+$$(VIEWS)/dce_$(1).sdc: $$(VIEW_SDC_$(1)) $$(VIEWS)/dce.v $$(VIEWS)/dce.spef $$(VIEWS_SOURCE)/6_final.odb \
         scripts/views/handoff_sdc.tcl scripts/views/project_slack.tcl scripts/views/check_handoff_sdc.tcl scripts/views/slack.tcl \
         scripts/views/load_layout.tcl
-	@$(call view_run,$(call handoff_corner,SS) VIEW_SDC=$< VIEW_HANDOFF=$@ $(view_tool) scripts/views/handoff_sdc.tcl,handoff_sdc_$*)
-	@$(call view_run,$(call project_slack,$*,SS),project_slack_$*_ss)
-	@$(call view_run,$(call check_handoff,$*,SS,$@,$(SS_COMPARED)),check_sdc_$*_ss)
-	@$(call view_run,$(call project_slack,$*,FF),project_slack_$*_ff)
-	@$(call view_run,$(call check_handoff,$*,FF,$@,$(FF_COMPARED)),check_sdc_$*_ff)
+	@$$(call view_run,$$(call handoff_corner,SS) VIEW_SDC=$$< VIEW_HANDOFF=$$@ $$(view_tool) scripts/views/handoff_sdc.tcl,handoff_sdc_$(1))
+	@$$(call view_run,$$(call project_slack,$(1),SS),project_slack_$(1)_ss)
+	@$$(call view_run,$$(call check_handoff,$(1),SS,$$@,$$(SS_COMPARED)),check_sdc_$(1)_ss)
+	@$$(call view_run,$$(call project_slack,$(1),FF),project_slack_$(1)_ff)
+	@$$(call view_run,$$(call check_handoff,$(1),FF,$$@,$$(FF_COMPARED)),check_sdc_$(1)_ff)
+endef
+$(eval $(call handoff_sdc,func))
+$(eval $(call handoff_sdc,shift))
 
 # the seven-metal technology
 $(VIEWS)/tech_7m.lef: $(STACK)/tech_7m.lef
