@@ -11,7 +11,9 @@ written after RTL freeze, which changed the RTL for it. Row E5 is the fault
 that the release 1.1 change order fixes, and rows C1 to C6 come from a
 review of that change by a reviewer who was given only the interface and the
 change's plan. Rows G1 to G5 are the risks of the release 1.2 speed grade
-at 1.0 GHz, and rows L1 to L7 those of the release 1.3 low-power part. Each row gives the failing case,
+at 1.0 GHz, and row G6 a fault in its hand-off views found while the
+release 1.3 views were written. Rows L1 to L7 are the risks of the release
+1.3 low-power part. Each row gives the failing case,
 its severity, the fix and the testbench run or layout run that shows the
 fix. Runs named here are the ``+test=`` runs of the testbench.
 
@@ -327,6 +329,18 @@ fix. Runs named here are the ``+test=`` runs of the testbench.
      - 900 MHz DEFs rebuilt after the change equal those before, byte for
        byte; ``make signoff`` passes ``signoff/dce.toml`` and
        ``signoff/dce_eco.toml``
+   * - G6
+     - The hand-off constraints of every part were written from the 900 MHz
+       constraints, so release 1.2's ``views/1g/dce_func.sdc`` declared
+       ``clk_core`` at 1.111 ns and ``clk_cfg`` at 2.222 ns, and a top would
+       have timed the grade at 900 MHz.
+     - major
+     - The views take each mode's constraints from the build (``SDC_FUNC``,
+       ``SDC_SHIFT``), so the grade hands off 1.000 and 2.000 ns and the
+       low-power part its own shift line. The 900 MHz views are unchanged.
+     - ``views/1g/dce_func.sdc`` rebuilt at 1.0 ns and held by the grade's
+       ``[[rebuilt]]``; the 900 MHz hand-off constraints rebuilt equal
+       those before
    * - L1
      - A table way's exact read enable depends on back-pointer read data of
        the same cycle. A gate enable that comes a cycle late leaves the

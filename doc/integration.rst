@@ -574,7 +574,9 @@ whole of the shorter period. The hand-off constraints of the grade name
 ``u_issue.key_q[61]$_DFF_P_/CLK`` (``clk_core``) and
 ``u_regs.timer_prescaler_value[9]$_DFF_P_/CLK`` (``clk_cfg``) as reference
 pins, resolved on the grade's layout at SS (217.2 and 209.4 ps against tree
-means of 217.2 and 209.2 ps).
+means of 217.2 and 209.2 ps). They declare the grade's periods, 1.000 and 2.000 ns,
+since release 1.3. The copy in tag ``v1.2`` declares the 900 MHz periods and
+must not be used for the grade.
 
 Low-power 900 MHz part
 ----------------------
@@ -650,10 +652,10 @@ The spare flop is in a scan chain, with its D on the low tie. Its gate's
 enable is on the low tie and its test enable on ``scan_en``, so the flop
 holds in ``func`` and shifts in ``shift``. A metal-only change turns the flop
 on by moving the gate's enable to the group's high tie. The timer holds a
-gate shut when its enable is tied low, whatever the test enable, so a top
-that times the block flat in ``shift`` adds the part's line
-``set_case_analysis 1 [get_pins spare_*_gate_0/ENA]``
-(``constraints/dce_lp_spares.sdc``), or the spare flops' shift paths go
+gate shut when its enable is tied low, whatever the test enable, so the
+part's shift constraints, and with them ``views/lp/dce_shift.sdc``, carry
+``set_case_analysis 1 [get_pins spare_*_gate_0/ENA]``. A top that times the
+block flat in ``shift`` keeps that line, or the spare flops' shift paths go
 untimed. The list of every spare cell with its place is generated from the
 final layout by ``make lp-spare-list``:
 

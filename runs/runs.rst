@@ -163,3 +163,21 @@ trials ``scan1`` and ``bal1`` to ``bal6`` share the record
      - 5 (0 short of tracks)
      - 0
      - 5,428
+   * - ``lp-trial``
+     - f75fdac (``v1.2``)
+     - release 1.1's sign-off power read by group and macro
+     - +124.9
+     - 0
+     - +17.0
+     - as 1.1
+     - as 1.1
+     - 5,417
+   * - ``lp-1.3``
+     - 2cacc52
+     - GDS and full sign-off of the low-power part
+     - +124.0
+     - 0
+     - +17.4
+     - 1 (0 short of tracks)
+     - 0
+     - 5,491

@@ -44,3 +44,18 @@ dce_eco,setup_slack_ns,0.124914
 dce_eco,synth_cells,26262
 dce_eco,timed_endpoints,31592
 dce_eco,wire_length_um,284351
+dce_lp,bench_latency_cycles,13
+dce_lp,bench_throughput_meps,450.05
+dce_lp,cell_area_um2,5490.9
+dce_lp,core_area_um2,25219.4
+dce_lp,die_area_um2,26650.4
+dce_lp,excepted_endpoints,0
+dce_lp,exceptions,5
+dce_lp,hold_slack_ns,0.01736
+dce_lp,latency_spread_cycles,0
+dce_lp,period_ns,1.111
+dce_lp,power_mw,35.2456
+dce_lp,setup_slack_ns,0.12397
+dce_lp,synth_cells,28181
+dce_lp,timed_endpoints,31611
+dce_lp,wire_length_um,293831

@@ -7,14 +7,34 @@ setups, teardowns and congestion events from the receive parser at one command
 every two cycles, applies DCQCN-style rate rules with an increase-timer walker,
 and sends rate updates to the transmit pacer. The block is one flat level,
 `dce`, in ASAP7 on a seven-metal stack, with about 25,600 synthesized cells
-and eight SRAM macros. It comes in two speed grades: 900 MHz (releases 1.0
-and 1.1) and 1.0 GHz (release 1.2), which drops into the same place at the
-top. Being flat, its flat timing is the level's own
-timing.
+and eight SRAM macros. It comes in two speed grades, 900 MHz (releases 1.0
+and 1.1) and 1.0 GHz (release 1.2), and as a low-power 900 MHz part with
+gated SRAM clocks and spare cells (release 1.3). Each drops into the same
+place at the top. Being flat, its flat timing is the level's own timing.
 
-![routed layout of the 1.0 GHz grade](runs/g1-1.2/routed.png)
+![routed layout of the low-power part](runs/lp-1.3/routed.png)
 
 ## Status
+
+Release 1.3 is the low-power 900 MHz part, described in
+[doc/low_power.rst](doc/low_power.rst). It is release 1.1's function with a
+strong clock gate in each SRAM wrapper (`lp/rtl.patch`, applied after the
+change order's patches to a copy in `build/lp/src`) and 480 spare cells in
+30 groups, laid out in `build/lp` by the same flow scripts with the part's
+settings. The back-pointer banks' gates open on their exact chip enables, the
+table ways' on an enable built from flip-flops that holds the exact one.
+Its outline, pins and pin order are those of release 1.1's final layout, and
+its mean clock insertion is within 4.3 ps of release 1.1's at SS and FF.
+Its figures are in the third table below.
+
+The low-power part is **signed off**: run `lp-1.3` at commit 2cacc52 gave
+SIGNOFF PASS for `signoff/dce_lp.toml`, with the locked limits of the part,
+at 35.25 mW against the goal of 38.0 mW (47.08 mW in release 1.1), and the
+insertion check, the gate enable proof, the spare-cell check, the duty run
+and every own check passed on the same layout. The 900 MHz, change order and
+1.0 GHz DEFs rebuilt after the flow scripts changed for the part are
+identical to those of release 1.2. The figures of the earlier releases below
+are unchanged.
 
 Release 1.2 is tag `v1.2`: the 1.0 GHz speed grade, described in
 [doc/grade.rst](doc/grade.rst). It is release 1.1's function (the 1.0 RTL
@@ -117,6 +137,33 @@ anew, the netlist that its `equiv` check compares with, not the layout.
 | Four-state reset | no unknown control output | 0 unknown | own check, g1-1.2 |
 | Cells | at most 52,000 | 25,566 synthesized | g1-1.2 |
 
+### Low-power 900 MHz, release 1.3
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Power in the workload, TT (estimate) | <= 38.0 mW | 35.25 mW (47.08 mW in release 1.1) | lp-1.3 |
+| Setup at SS, 5% OCV | >= 0 | +124.0 ps | lp-1.3 |
+| Hold at SS and FF | >= 0 | +17.4 ps | lp-1.3 |
+| Hold at the 848 macro input pins, FF | >= 0 | +26.2 ps | lp-1.3 |
+| Slew, capacitance, fanout | Liberty and SDC | no miss | lp-1.3 |
+| Throughput in the workload | >= 450 M/s | 450.05 M/s | lp-1.3 |
+| Latency, every command type | <= 14 cycles, no spread | 13 cycles, spread 0 | lp-1.3 |
+| Static IR drop | <= 3% | 0.65% | lp-1.3 |
+| Frozen ports, pins, pin order, outline against release 1.1 | no change | no change | lp-1.3 |
+| Mean clock insertion against release 1.1, SS and FF | within 10 ps | within 4.3 ps | own check, lp-1.3 |
+| Spare cells, every cell within 20 um of a group | 1% to 2% of instances | 480 cells (1.4%), farthest 18.0 um | own check, lp-1.3 |
+| Gate enable holds the chip enable | proof | proved for both units | own check, lp-1.3 |
+| Faults caught | every `[[fault]]` | 2 of 2 | lp-1.3 |
+| Coverage, lines and branches | >= 90% | 100% and 100% | lp-1.3 |
+| Mutants, all and control | >= 85%, >= 70% | 100%, 90% | lp-1.3 |
+| SLVT share of instances | <= 28% | 4.15% | own check, lp-1.3 |
+| Straps on M6 and M7 tracks | <= 25% each | 7.14% and 6.20% | own check, lp-1.3 |
+| Outline | release 1.1's die | 1.600, 55.6% placed | own check, lp-1.3 |
+| Clock-gated flip-flops | >= 85% | 98.9% | own check, lp-1.3 |
+| Scan chains | 8, shift through each | 8 of 8 | own check, lp-1.3 |
+| Four-state reset | no unknown control output | 0 unknown | own check, lp-1.3 |
+| Cells | at most 52,000 | 25,628 synthesized, 28,181 with the spare cells after placement | lp-1.3 |
+
 Open items and known weaknesses:
 - DRC ran on seven draws of 55 of the die's 273 windows on the 1.1 layout
   (default and `--seed` 2 to 7), with no violation. The windows that no draw
@@ -150,6 +197,32 @@ Open items and known weaknesses:
   fault that tied the tick to the period setting would not show there.
 - The grade's sign-off takes about 35 minutes, 23 of them in its two faults,
   of which the constraint fault times the layout again at every corner.
+- Low-power part: DRC ran on sign-off's default draw of 55 of 273 windows.
+  The table ways' gates open on an enable from flip-flops, in 61% to 64% of
+  cycles against 38% to 44% for their chip enables; the exact enable would
+  save about 2.1 mW more and was not tried, because it would be a new path
+  from back-pointer read data into the gate's enable.
+- No mutant drawn on the part's RTL widens an SRAM gate's enable, and no
+  bench shows such a change at the ports; the gate enable proof holds the
+  enable to at least the chip enable, and the power goal with its fault
+  judges the gates held open. No extra bench was added.
+- The timer holds a gate shut when its enable is tied low, so the part's
+  shift constraints set the spare gates' tied enables to 1 to time the spare
+  flops' shift paths, and the hand-off shift constraints carry that line. The
+  flow's endpoint check accepts the spare flops' untimed pins in `func`; that
+  allowance has no bad-input case of its own.
+- Release 1.2's hand-off constraints (`views/1g/dce_func.sdc`) declared the
+  900 MHz periods, because the views took the 900 MHz constraints for every
+  part. The views now take each build's own, and `views/1g` holds the grade's
+  at 1.0 ns (review row G6). The tag `v1.2` keeps the old file.
+- The part's `files.synth` is the netlist written after the spare cells went
+  in, so sign-off's `equiv` check compares the layout from placement on; the
+  synthesis and the placed netlist are proved against the RTL by the
+  project's equivalence job in CI, and sign-off's `rtl` check compares the
+  final netlist with the RTL.
+- The part's `clk_core` skew at SS is 52.2 ps against 36.6 ps in release 1.1,
+  within the clock checks; the power fault runs sign-off's power check twice
+  and takes about 10 minutes of the part's sign-off.
 
 ## Building and testing
 
@@ -166,15 +239,22 @@ checks at 1.0 ns (mutants are left out while the grade's RTL is release
 and its case, the timer tick run and its case, the grade's flow through
 placement with its checks, and the equivalence proofs and early check on
 the grade's netlists. The grade's pins come from the routed 900 MHz layout,
-so CI also routes that layout.
+so CI also routes that layout. For the low-power part it runs the same set
+with mutants, since its RTL differs from release 1.1's (`make lp-ci`), and
+adds the gate enable proof with its case and the spare-cell check with its
+cases on the placed DEF. The part's pins come from release 1.1's final
+layout, which CI also builds.
 
 | Command | What it does |
 |---|---|
 | `make` | the layout to GDS, with pictures after placement, tree and routing |
-| `make signoff` | rebuilds the level to GDS, applies the change order, builds the views, runs `signoff run` on `signoff/dce.toml` and `signoff/dce_eco.toml`, the change's equivalence job and the own checks on the change's layout, then the 1.0 GHz grade's (`make g1-signoff`) |
+| `make signoff` | rebuilds the level to GDS, applies the change order, builds the views, runs `signoff run` on `signoff/dce.toml` and `signoff/dce_eco.toml`, the change's equivalence job and the own checks on the change's layout, then the 1.0 GHz grade's (`make g1-signoff`) and the low-power part's (`make lp-signoff`) |
 | `make g1`, `make g1-views` | the 1.0 GHz grade to GDS in `build/g1/flow`, and its hand-off views in `build/g1/views` |
 | `make g1-signoff` | `signoff run signoff/dce_1g.toml`, the insertion check, the timer tick run with their cases, and the own checks on the grade's layout |
 | `make g1-trial` | release 1.1's layout timed under the grade's constraints |
+| `make lp`, `make lp-views` | the low-power part to GDS in `build/lp/flow`, and its hand-off views in `build/lp/views` |
+| `make lp-signoff` | `signoff run signoff/dce_lp.toml`, the insertion check, the gate enable proof, the spare-cell check with their cases, the duty run and the own checks on the part's layout |
+| `make lp-spare-list` | the spare-cell list of the integration notes, from the part's final layout |
 | `make eco`, `make eco-equivalence` | the change order on the routed 1.0 database, and its final netlist proved against the patched RTL |
 | `make own-eco` | the project's own checks on the change's layout |
 | `make ci` | the CI checks above |
@@ -196,4 +276,5 @@ ASAP7 platform under `$FLOW_HOME`.
 - [doc/design_review.rst](doc/design_review.rst): the review table
 - [doc/eco.rst](doc/eco.rst): the release 1.1 change order
 - [doc/grade.rst](doc/grade.rst): the release 1.2 speed grade at 1.0 GHz
+- [doc/low_power.rst](doc/low_power.rst): the release 1.3 low-power part
 - [runs/runs.rst](runs/runs.rst): the layout runs and their records
