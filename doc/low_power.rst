@@ -298,3 +298,49 @@ after the scripts changed are identical, byte for byte, to those of release
    * - margins, skew target, density
      - 90, 90, 40 ps, 30 ps, 0.62
      - unchanged
+
+Results
+-------
+
+Run ``lp-1.3`` (commit 2cacc52) gave SIGNOFF PASS for the part's
+configuration, with the outline, pins and pin order held to release 1.1's
+final layout. The figures come from that run and from the own checks on the
+same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run ``eco-1.1``)
+     - Low-power part (run ``lp-1.3``)
+   * - power in the workload run, TT (estimate)
+     - 47.08 mW
+     - 35.25 mW
+   * - setup at SS
+     - +124.9 ps
+     - +124.0 ps
+   * - hold, worst corner
+     - +17.0 ps
+     - +17.4 ps
+   * - hold at the macro input pins, FF
+     - +29.6 ps
+     - +26.2 ps
+   * - static IR drop (estimate)
+     - 1.00%
+     - 0.65%
+   * - throughput, latency
+     - 450.05 M/s, 13 cycles
+     - 450.05 M/s, 13 cycles
+   * - mean insertion against release 1.1, SS and FF
+     -
+     - within 4.3 ps
+   * - standard-cell area
+     - 5,417 um2
+     - 5,491 um2
+   * - spare cells
+     - none
+     - 480 in 30 groups, farthest cell 18.0 um
+
+Release 1.1's hold at the macro input pins was read from its configuration's
+run in release 1.2's record (run ``release-1.2``), on a layout identical to
+run ``eco-1.1``'s.

@@ -165,6 +165,8 @@ itself.
 Not checked
 -----------
 
-DRC ran on sign-off's default draw of 55 of 273 windows. No mutant drawn in
+DRC ran on four draws of 55 of 273 windows, the default one and ``--seed`` 2
+to 4 (``signoff run signoff/dce_lp.toml --only drc``), each with no
+violation. The windows that no draw took were not checked. No mutant drawn in
 this run widens an SRAM gate's enable, so the mutant bars say nothing about
 such a change. Survivors 90 and 92 are those of releases 1.0 and 1.1.

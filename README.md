@@ -197,7 +197,8 @@ Open items and known weaknesses:
   fault that tied the tick to the period setting would not show there.
 - The grade's sign-off takes about 35 minutes, 23 of them in its two faults,
   of which the constraint fault times the layout again at every corner.
-- Low-power part: DRC ran on sign-off's default draw of 55 of 273 windows.
+- Low-power part: DRC ran on four draws of 55 of 273 windows (default and
+  `--seed` 2 to 4), with no violation; undrawn windows were not checked.
   The table ways' gates open on an enable from flip-flops, in 61% to 64% of
   cycles against 38% to 44% for their chip enables; the exact enable would
   save about 2.1 mW more and was not tried, because it would be a new path
