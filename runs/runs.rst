@@ -181,3 +181,12 @@ trials ``scan1`` and ``bal1`` to ``bal6`` share the record
      - 1 (0 short of tracks)
      - 0
      - 5,491
+   * - ``release-1.3``
+     - cd12674 (``v1.3``)
+     - four configurations, full sign-off, and --release of the low-power part, clean clone
+     - +124.0
+     - 0
+     - +17.4
+     - 1 (0 short of tracks)
+     - 0
+     - 5,491

@@ -31,10 +31,17 @@ The low-power part is **signed off**: run `lp-1.3` at commit 2cacc52 gave
 SIGNOFF PASS for `signoff/dce_lp.toml`, with the locked limits of the part,
 at 35.25 mW against the goal of 38.0 mW (47.08 mW in release 1.1), and the
 insertion check, the gate enable proof, the spare-cell check, the duty run
-and every own check passed on the same layout. The 900 MHz, change order and
-1.0 GHz DEFs rebuilt after the flow scripts changed for the part are
-identical to those of release 1.2. The figures of the earlier releases below
-are unchanged.
+and every own check passed on the same layout. Release 1.3 is tag `v1.3`
+(commit cd12674): from a fresh clone of it beside the locked files, with an
+empty build folder, `make signoff` gave SIGNOFF PASS for all four
+configurations (`dce`, `dce_eco`, `dce_1g`, `dce_lp`), with `lock` judged and
+`record` 17 of 17 in each, and every own check, equivalence job, insertion
+check, tick run, gate enable proof, spare-cell check and duty run passed;
+`signoff run signoff/dce_lp.toml --release` gave SIGNOFF PASS (run
+`release-1.3`). The clone's 900 MHz, change order and 1.0 GHz final DEFs are
+identical, by SHA-256, to those of a fresh clone of `v1.2`, and its figures
+for the part are those of run `lp-1.3`. The figures of the earlier releases
+below are unchanged.
 
 Release 1.2 is tag `v1.2`: the 1.0 GHz speed grade, described in
 [doc/grade.rst](doc/grade.rst). It is release 1.1's function (the 1.0 RTL
