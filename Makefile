@@ -203,19 +203,45 @@ signoff: gds eco views
 	$(MAKE) lp-signoff || status=1; \
 	exit $$status
 
-# continuous integration: sign-off's function checks, also on the change order's patched copy,
-# the flow through placement with its checks, equivalence of the synthesized and the placed netlist with the RTL (only a proof
-# passes), and sign-off's early check on the placed DEF
+# Continuous integration: sign-off's function checks of every configuration, the flow through
+# placement with its checks, the equivalence of the synthesized and the placed netlist with the
+# RTL (only a proof passes), and sign-off's early check on each placed DEF. It runs as three
+# streams side by side: the function checks, the layouts, and the early checks. A stream waits
+# for the targets whose sources it rebuilds, so that no source folder is rewritten while another
+# stream reads it.
+CI_JOBS := 6
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+.PHONY: ci-streams ci-fn-eco ci-fn-g1 ci-fn-lp ci-fn-dce ci-lay-base ci-route-base ci-lay-g1 ci-lay-lp \
+        ci-early-base ci-early-g1 ci-early-lp
 ci:
-	signoff run signoff/dce.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
-	$(MAKE) eco-source
-	signoff run signoff/dce_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci.eco
-	$(MAKE) check-stack check-stack-case
-	$(MAKE) flow check-floorplan check-floorplan-case
-	$(MAKE) equivalence equivalence-placed equivalence-cases
-	signoff run signoff/dce.toml --early $(BUILD)/3_3_repair.def -j 8 --out build/signoff/ci.early
-	$(MAKE) g1-ci
-	$(MAKE) lp-ci
+	$(MAKE) --no-print-directory -j1 eco-source
+	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-streams
+ci-streams: ci-fn-dce ci-early-base ci-early-g1 ci-early-lp
+ci-fn-eco:
+	signoff run signoff/dce_eco.toml --only $(FUNCTION_CHECKS) -j $(CI_JOBS) --out build/signoff/ci.eco
+ci-fn-g1: ci-fn-eco
+	$(MAKE) --no-print-directory -j1 g1-ci-function
+ci-fn-lp: ci-fn-g1
+	$(MAKE) --no-print-directory -j1 lp-ci-function
+ci-fn-dce: ci-fn-lp
+	signoff run signoff/dce.toml --only $(FUNCTION_CHECKS) -j $(CI_JOBS) --out build/signoff/ci
+ci-lay-base:
+	$(MAKE) --no-print-directory -j1 check-stack check-stack-case
+	$(MAKE) --no-print-directory -j1 flow check-floorplan check-floorplan-case
+	$(MAKE) --no-print-directory -j1 equivalence equivalence-placed equivalence-cases
+# the routed 900 MHz layout and the change's, whose pins the grade and the part take
+ci-route-base: ci-lay-base
+	$(MAKE) --no-print-directory -j1 layout eco-layout
+ci-early-base: ci-lay-base
+	signoff run signoff/dce.toml --early $(BUILD)/3_3_repair.def -j $(CI_JOBS) --out build/signoff/ci.early
+ci-lay-g1: ci-route-base ci-fn-g1
+	$(MAKE) --no-print-directory -j1 g1-ci-layout
+ci-early-g1: ci-lay-g1
+	$(MAKE) --no-print-directory -j1 g1-ci-early CI_JOBS=$(CI_JOBS)
+ci-lay-lp: ci-lay-g1 ci-fn-lp
+	$(MAKE) --no-print-directory -j1 lp-ci-layout
+ci-early-lp: ci-lay-lp
+	$(MAKE) --no-print-directory -j1 lp-ci-early CI_JOBS=$(CI_JOBS)
 
 clean-flow:
 	rm -rf $(BUILD)

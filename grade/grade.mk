@@ -140,10 +140,21 @@ own-g1: g1
 # netlist, and sign-off's early check on the placed DEF. The pins come from the 900 MHz routed layout.
 comma := ,
 G1_FUNCTION_CHECKS := lock,design,bench,coverage$(if $(wildcard grade/rtl.patch),$(comma)mutants)
-g1-ci: g1-source g1-constraints g1-constraints-case g1-tick g1-tick-case
-	signoff run signoff/dce_1g.toml --only $(G1_FUNCTION_CHECKS) -j 8 --out build/signoff/ci.g1
+# the grade's CI in three parts, which make ci runs in its streams: function checks with the
+# constraint rule and tick run and their cases, the flow through placement with its checks and
+# proofs, and the early check on the placed DEF
+.PHONY: g1-ci-function g1-ci-layout g1-ci-early
+CI_JOBS ?= 8
+g1-ci:
+	$(MAKE) --no-print-directory g1-ci-function
+	$(MAKE) --no-print-directory g1-ci-layout
+	$(MAKE) --no-print-directory g1-ci-early
+g1-ci-function: g1-source g1-constraints g1-constraints-case g1-tick g1-tick-case
+	signoff run signoff/dce_1g.toml --only $(G1_FUNCTION_CHECKS) -j $(CI_JOBS) --out build/signoff/ci.g1
+g1-ci-layout:
 	$(MAKE) --no-print-directory g1-make G1_GOAL="flow check-floorplan check-floorplan-case equivalence equivalence-placed"
-	signoff run signoff/dce_1g.toml --early $(G1_FLOW)/3_3_repair.def -j 8 --out build/signoff/ci.g1.early
+g1-ci-early:
+	signoff run signoff/dce_1g.toml --early $(G1_FLOW)/3_3_repair.def -j $(CI_JOBS) --out build/signoff/ci.g1.early
 
 # the grade's sign-off, its drop-in insertion check and tick run with their cases, and the own
 # checks on its layout

@@ -110,12 +110,20 @@ own-lp: lp
 # enable proof and its case, the flow through placement with its checks, the spare-cell check and
 # its cases on the placed DEF, equivalence of the synthesized and the placed netlist, and
 # sign-off's early check on the placed DEF. The pins come from release 1.1's final layout.
-lp-ci: lp-source
-	signoff run signoff/dce_lp.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci.lp
+.PHONY: lp-ci-function lp-ci-layout lp-ci-early
+CI_JOBS ?= 8
+lp-ci:
+	$(MAKE) --no-print-directory lp-ci-function
+	$(MAKE) --no-print-directory lp-ci-layout
+	$(MAKE) --no-print-directory lp-ci-early
+lp-ci-function: lp-source
+	signoff run signoff/dce_lp.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci.lp
+lp-ci-layout:
 	$(MAKE) --no-print-directory lp-gate-proof lp-gate-proof-case
 	$(MAKE) --no-print-directory lp-make LP_GOAL="flow check-floorplan check-floorplan-case equivalence equivalence-placed"
 	$(MAKE) --no-print-directory lp-spares lp-spares-case SPARES_DEF=$(LP_FLOW)/3_3_repair.def
-	signoff run signoff/dce_lp.toml --early $(LP_FLOW)/3_3_repair.def -j 8 --out build/signoff/ci.lp.early
+lp-ci-early:
+	signoff run signoff/dce_lp.toml --early $(LP_FLOW)/3_3_repair.def -j $(CI_JOBS) --out build/signoff/ci.lp.early
 
 # the part's sign-off, its drop-in insertion check, the gate enable proof, the spare-cell check
 # and the duty run, each with its case where it has one, and the own checks on its layout

@@ -251,7 +251,11 @@ so CI also routes that layout. For the low-power part it runs the same set
 with mutants, since its RTL differs from release 1.1's (`make lp-ci`), and
 adds the gate enable proof with its case and the spare-cell check with its
 cases on the placed DEF. The part's pins come from release 1.1's final
-layout, which CI also builds.
+layout, which CI also builds. `make ci` runs these as three streams side by
+side (function checks, layouts, early checks), sign-off's checks with six
+jobs; a stream that rebuilds a source folder waits until the function checks
+that read it have ended. `make g1-ci` and `make lp-ci` run one part's set in
+sequence.
 
 | Command | What it does |
 |---|---|
