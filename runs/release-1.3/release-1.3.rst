@@ -100,7 +100,12 @@ windows that no draw took were not checked.
 Continuous integration
 ----------------------
 
-``.ci/run`` with an empty ``HOME`` passed on a fresh clone of cd12674 CI_LINE
+``.ci/run`` with an empty ``HOME`` passed on a fresh clone of 4445e62 (the
+tagged tree with this record's first version), with nothing else running, in
+1,439 s, over the 20-minute aim for CI; release 1.2's CI, without the
+low-power part, had taken 615 s. CI was then split into three streams side
+by side (commit 1090cc4, after the tag), and ``.ci/run`` on a fresh clone of
+that tree passed in 696 s, every check and case as before.
 
 Not checked
 -----------
