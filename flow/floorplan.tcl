@@ -22,9 +22,10 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
+# a part with another place at the top gives its own core
 set margin 2.16
-set core_width 202.176
-set core_height 124.740
+set core_width [setting CORE_WIDTH 202.176]
+set core_height [setting CORE_HEIGHT 124.740]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, %.1f%% full" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -81,7 +81,8 @@ while {[$core xMax] - [lindex $columns end] > $east_step / 2.0} {
     lappend columns [expr {[lindex $columns end] + $east_step}]
 }
 set height [expr {double([$core yMax] - [$core yMin])}]
-set row_count [expr {int(ceil($height / $pitch))}]
+# a core whose corridor sits just above the macros takes one row more than the pitch gives
+set row_count [setting SPARE_ROWS [expr {int(ceil($height / $pitch))}]]
 set rows {}
 for {set j 0} {$j < $row_count} {incr j} {
     lappend rows [expr {[$core yMin] + ($j + 0.5) * $height / $row_count}]

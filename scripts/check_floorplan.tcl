@@ -19,6 +19,17 @@ proc fail {text} {
 }
 proc um {value} { expr {$value / $::dbu} }
 
+# a part with its own outline gives its channel and placed utilization ranges as low:high
+proc range_of {name default} {
+    if {[info exists ::env(FLOW_$name)] && $::env(FLOW_$name) ne ""} {
+        puts "setting $name $::env(FLOW_$name) (default [join $default :])"
+        return [split $::env(FLOW_$name) :]
+    }
+    return $default
+}
+lassign [range_of FLOORPLAN_UTILIZATION {50.0 65.0}] utilization_low utilization_high
+lassign [range_of FLOORPLAN_CHANNEL {28.0 34.0}] channel_low channel_high
+
 # outline and utilization
 set core [$block getCoreArea]
 set core_width [um [$core dx]]
@@ -48,8 +59,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "figure utilization %.1f%% (cells %.1f um2, macros %.1f um2)" $utilization $cell_area $macro_area]
-if {$utilization < 50.0 || $utilization > 65.0} {
-    fail [format "utilization %.1f%% lies outside 50 to 65%%" $utilization]
+if {$utilization < $utilization_low || $utilization > $utilization_high} {
+    fail [format "utilization %.1f%% lies outside %s to %s%%" $utilization $utilization_low $utilization_high]
 }
 set slvt_share [expr {100.0 * $slvt / $cells}]
 puts [format "figure slvt %.1f%% of %d instances" $slvt_share $cells]
@@ -93,7 +104,9 @@ if {[llength $banks] != 4 || [llength $ways] != 4} {
     foreach {west east} [list [lindex $banks 0] [lindex $banks 2] {*}$ways] {
         set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
         puts [format "figure channel %s to %s %.2f um" [$west getName] [$east getName] $channel]
-        if {$channel < 28.0 || $channel > 34.0} { fail [format "channel of %.2f um is not about 31 um" $channel] }
+        if {$channel < $channel_low || $channel > $channel_high} {
+            fail [format "channel of %.2f um lies outside %s to %s um" $channel $channel_low $channel_high]
+        }
     }
 }
 
