@@ -15,10 +15,12 @@ lp-spares: $(SPARES_DEF)
 	@mkdir -p $(SPARES_OUT)
 	@$(call spare_check,$<) > $(SPARES_OUT)/check.log 2>&1; status=$$?; cat $(SPARES_OUT)/check.log; exit $$status
 
-# one input off its tie, one group moved 60 um off its grid point, and no spares at all
+# one input off its tie, a group moved 60 um off its grid point, and no spares at all; on a grid
+# whose neighbours reach a moved group's cells, two groups of a channel column move
+SPARES_MOVED ?= spare_4_2
 lp-spares-case: $(SPARES_DEF)
 	@$(call spare_case,sed -f tests/cases/spares/untied_input.sed $<,untied_input,spare pins)
-	@$(call spare_case,$(PYTHON_EXE) tests/cases/spares/moved_group.py $< spare_4_2 60,moved_group,spare reach)
+	@$(call spare_case,$(PYTHON_EXE) tests/cases/spares/moved_group.py $< $(SPARES_MOVED) 60,moved_group,spare reach)
 	@$(call spare_case,sed "s/spare_/kept_/g" $<,no_spares,spare groups)
 
 lp-spare-list: $(SPARES_DEF)

@@ -43,4 +43,4 @@ if {[llength $faults]} {
     puts "FAIL [join $faults {, and }]"
     exit 1
 }
-puts [format "PASS utilization %.1f%% from 52%% at the start, die 1.6:1 west to east" $utilization]
+puts [format "PASS utilization %.1f%%, at least the 52%% at which the first outline was fixed, die 1.6:1 west to east" $utilization]

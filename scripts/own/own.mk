@@ -19,7 +19,9 @@ reset_check = SIMULATE="$(SIMULATE)" scripts/own/reset_unknown.sh $(1) $(OWN)/ce
 slvt_check = $(call own_layout,scripts/own/slvt_share.tcl,OWN_DEF=$(1))
 straps_check = $(call own_layout,scripts/own/strap_tracks.tcl,OWN_DEF=$(1))
 layers_check = $(PYTHON_EXE) scripts/own/gds_layers.py $(1) $(OWN_LAYER_MAP)
-outline_check = $(call own_layout,scripts/own/outline.tcl,OWN_DEF=$(1))
+# a part that gives its floorplan and placed DEFs also prints its starting and placed utilization
+outline_check = $(if $(OWN_START_DEF),$(PYTHON_EXE) scripts/own/utilization.py start $(OWN_START_DEF) $(OWN_LEFS) && \
+    $(PYTHON_EXE) scripts/own/utilization.py placed $(OWN_PLACED_DEF) $(OWN_LEFS) && )$(call own_layout,scripts/own/outline.tcl,OWN_DEF=$(1))
 gating_check = $(call own_layout,scripts/own/gated_flops.tcl,OWN_NETLIST=$(1))
 
 # a check passes on PASS and exit 0; its log stays in the build folder
