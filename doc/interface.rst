@@ -212,7 +212,8 @@ is stale.
        names it. A flow update is sent with the new share.
    * - setup
      - key found, record at 4,095 flows
-     - Refused. ``REFUSED_FLOW_LIMIT`` counts. No update is sent.
+     - Refused. ``REFUSED_FLOW_LIMIT`` counts. Nothing else changes and no
+       update is sent.
    * - setup
      - key not found
      - A way is chosen by the victim rule and a new record is written there.
@@ -314,8 +315,8 @@ taken as 1):
 
 Then R' = floor((R + T' + 1) / 2). L is unchanged apart from the age rule.
 
-Setups and teardowns of a live record also apply the increase rule when the
-record is due, before the flow count changes.
+A setup that gains a flow and a live teardown also apply the increase rule
+when the record is due, before the flow count changes.
 
 Share
 ~~~~~
@@ -364,9 +365,10 @@ nothing if it is empty. Op 3 reads nothing. A slot
 without a command reads nothing.
 
 A command to a due record (a live event, a live teardown or a setup that
-finds the key) applies the increase in its own update, unless the event cuts
+gains a flow) applies the increase in its own update, unless the event cuts
 the rate, and clears the due bit. A setup that writes a new record clears its
-due bit.
+due bit. A refused setup changes nothing, so a record that is due stays due
+after a setup refused at the flow limit, and the walker visits it later.
 
 Timing
 ------
@@ -518,14 +520,48 @@ the counts from before the reset, and read data registered at any later
 ``clk_cfg`` edge until the clear ends is 0. A read returns a value that the counter held in the two
 ``clk_core`` cycles before the read data is registered.
 
-The parameters are read by the engine directly, so a write takes effect
-within a few cycles. A command or a walker visit uses the values present at
-its rate stage, four cycles after it issues. The timer counters count slots
-since the last tick and ticks since the last period tick, so a change of
-``TIMER_PRESCALER`` or ``INCREASE_PERIOD`` keeps the slot numbering above
-only when it is made while the engine is in reset. The other parameters
-behave exactly as above when they are written while no command is in flight
-and no record is due.
+The parameters are read by the engine directly. A register takes a written
+value at the ``clk_cfg`` edge that takes the write, which is also a rising
+edge of ``clk_core``. Let I be the edge at which a command or a walker visit
+issues. It reads each parameter in the ``clk_core`` cycle that begins at edge
+I + n, with n from the table below, so a write taken at I + n or earlier is
+used and one taken at I + n + 1 or later is not. Slots begin at the
+``clk_core`` edges between ``clk_cfg`` edges, so a write can be taken at
+I + n itself only when n is odd.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 50 14
+
+   * - Parameter
+     - Use
+     - n
+   * - ``FAST_RECOVERY``, ``INCREASE_PERIOD``
+     - thresholds T1 and T2 of the increase rule
+     - 1
+   * - ``RATE_INIT``
+     - rate of a new record
+     - 2
+   * - ``STEP_ADDITIVE``, ``STEP_HYPER``
+     - target step of the increase rule
+     - 3
+   * - ``DECREASE_WINDOW``
+     - whether a CNP cuts the rate
+     - 3
+   * - ``RATE_MIN``
+     - lowest rate after a cut
+     - 4
+   * - ``RATE_MIN``
+     - stale rate of a stale or empty event
+     - 9
+
+A walker visit reads only the thresholds and the steps. The share reads no
+parameter. For example, an event with an empty entry that issues at I, with
+``RATE_MIN`` written from 41 to 100 in a write taken at I + 9, sends a stale
+rate of 400, and with the write taken at I + 11 it sends 164. The timer
+counters count slots since the last tick and ticks since the last period
+tick, so a change of ``TIMER_PRESCALER`` or ``INCREASE_PERIOD`` keeps the
+slot numbering above only when it is made while the engine is in reset.
 
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~
