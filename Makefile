@@ -56,7 +56,7 @@ run = $(1) > $(BUILD)/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(2).log; $(call su
 .PHONY: all flow layout gds pictures stack check-stack check-stack-case synth floorplan place cts \
         route equivalence equivalence-placed equivalence-cases check-tools check-floorplan check-floorplan-case signoff signoff-early ci \
         picture clean-flow FORCE
-all: gds pictures eco g1 lp
+all: gds pictures eco g1 lp compact
 flow: $(BUILD)/3_3_repair.def
 layout: $(BUILD)/6_final.def
 gds: $(BUILD)/6_final.gds
@@ -93,7 +93,8 @@ LOAD := flow/load.tcl flow/checks.tcl $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT) $
 # settings that the flow scripts read from the environment as FLOW_NAME; a build that sets none
 # runs with the 900 MHz layout's values
 FLOW_SETTING_NAMES := PIN_TABLE PLACE_DENSITY PLACE_SETUP_MARGIN TREE_MAX_SKEW TREE_CLUSTER_SIZE TREE_CLUSTER_DIAMETER \
-    TREE_CORE_LATENCY TREE_CFG_LATENCY TREE_SETUP_MARGIN HOLD_MARGIN ROUTE_SETUP_MARGIN SPARE_PITCH
+    TREE_CORE_LATENCY TREE_CFG_LATENCY TREE_SETUP_MARGIN HOLD_MARGIN ROUTE_SETUP_MARGIN SPARE_PITCH \
+    SPARE_ROWS CORE_WIDTH CORE_HEIGHT FLOORPLAN_CHANNEL FLOORPLAN_UTILIZATION
 FLOW_SETTINGS := $(foreach name,$(FLOW_SETTING_NAMES),$(if $(FLOW_$(name)),FLOW_$(name)=$(FLOW_$(name))))
 export $(addprefix FLOW_,$(FLOW_SETTING_NAMES))
 LAYOUT_SETTINGS := $(LAYOUT) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS) $(CELL_LEFS) $(MACRO_LEFS) $(PLACE_DONT_USE) $(FLOW_SETTINGS)
@@ -192,8 +193,8 @@ $(eval $(call picture,routed,6_final))
 picture: pictures
 
 # the full sign-off of release 1.0 and of the change order on it, then the change's equivalence
-# job and the project's own checks on the change's layout, then the 1.0 GHz grade's and the
-# low-power part's; any failing fails
+# job and the project's own checks on the change's layout, then the 1.0 GHz grade's, the
+# low-power part's and the compact part's; any failing fails
 signoff: gds eco views
 	status=0; signoff run signoff/dce.toml || status=$$?; \
 	signoff run signoff/dce_eco.toml || status=$$?; \
@@ -201,6 +202,7 @@ signoff: gds eco views
 	$(MAKE) own-eco || status=1; \
 	$(MAKE) g1-signoff || status=1; \
 	$(MAKE) lp-signoff || status=1; \
+	$(MAKE) compact-signoff || status=1; \
 	exit $$status
 
 # Continuous integration: sign-off's function checks of every configuration, the flow through
@@ -212,11 +214,11 @@ signoff: gds eco views
 CI_JOBS := 6
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: ci-streams ci-fn-eco ci-fn-g1 ci-fn-lp ci-fn-dce ci-lay-base ci-route-base ci-lay-g1 ci-lay-lp \
-        ci-early-base ci-early-g1 ci-early-lp
+        ci-early-base ci-early-g1 ci-early-lp ci-lay-compact ci-early-compact
 ci:
 	$(MAKE) --no-print-directory -j1 eco-source
 	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-streams
-ci-streams: ci-fn-dce ci-early-base ci-early-g1 ci-early-lp
+ci-streams: ci-fn-dce ci-early-base ci-early-g1 ci-early-lp ci-early-compact
 ci-fn-eco:
 	signoff run signoff/dce_eco.toml --only $(FUNCTION_CHECKS) -j $(CI_JOBS) --out build/signoff/ci.eco
 ci-fn-g1: ci-fn-eco
@@ -242,6 +244,12 @@ ci-lay-lp: ci-lay-g1 ci-fn-lp
 	$(MAKE) --no-print-directory -j1 lp-ci-layout
 ci-early-lp: ci-lay-lp
 	$(MAKE) --no-print-directory -j1 lp-ci-early CI_JOBS=$(CI_JOBS)
+# the compact part takes its pins from the low-power part's routed layout, and its directed runs
+# read the low-power part's source folder
+ci-lay-compact: ci-lay-lp
+	$(MAKE) --no-print-directory -j1 compact-ci-layout
+ci-early-compact: ci-lay-compact
+	$(MAKE) --no-print-directory -j1 compact-ci-early CI_JOBS=$(CI_JOBS)
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -249,4 +257,6 @@ include scripts/own/own.mk
 include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
+include compact/compact.mk
 include scripts/views.mk
+include tests/directed/directed.mk

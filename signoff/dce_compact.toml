@@ -1,0 +1,126 @@
+include = "signoff/dce_compact.limits.toml"
+design = "build/lp/src/design.json"
+related_clocks = [["clk_core", "clk_cfg"]]
+
+# release 1.4: the compact part, release 1.3's low-power design on a die of 181.440 x 113.400 um,
+# laid out in its own build folder from the low-power part's RTL; make lp-source writes the design
+# description
+[vars]
+flow = "build/compact/flow"
+base = "build/lp/flow"
+
+[platform]
+lef = [
+    "$flow/stack/tech_7m.lef",
+    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dce_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/lp/constraints/dce_shift.sdc"]
+
+# the netlist after the spare cells went in, whose spare flops the final netlist's match
+[files]
+synth = "$flow/3_1_spares.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
+
+# Release 1.3's final layout is the start. The pins keep their edges and order on the smaller die,
+# where their shapes and the outline differ by design.
+[frozen]
+start = "$base/6_final.def"
+keep = ["ports", "pin_order"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# scan chains are stitched after placement on the RTL's tied-off scan ports
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the flow"
+
+# inputs that the interface defines and the engine does not use
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+         "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]",
+         "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+         "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+         "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]",
+         "s_axi_wstrb[2]", "s_axi_wstrb[3]",
+         "ing_rtt[0]", "ing_rtt[1]", "ing_rtt[2]", "ing_rtt[3]", "ing_rtt[4]", "ing_rtt[5]", "ing_rtt[6]"]
+reason = "registers are word aligned and 16 bits wide, and the smoothed RTT keeps the upper nine bits of a sample"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR and never EXOKAY, so the low response bit stays 0"
+
+
+# directed runs: the cycle at which each parameter is read, and a setup refused at the flow limit
+# on a due record
+[[extra_bench]]
+top = "params_tb"
+files = ["tests/directed/params_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=params", "+test=refused"]
+
+# The stale rate reading RATE_MIN one cycle early must fail the directed parameter run. Sign-off's
+# bench check runs only the design's own bench, so the fault's test is the directed run itself.
+[[fault]]
+name = "stale_rate_read_early"
+patch = "tests/cases/faults/stale_rate_read_early.patch"
+build = "make lp-source"
+command = "make directed"
+says = "FAIL directed run params"
+
+# two ingress pins swapped in the part's pin table must fail the pin order
+[[fault]]
+name = "compact_swapped_pins"
+patch = "tests/cases/faults/compact_swapped_pins.patch"
+build = "make compact-layout"
+fails = "frozen"
+
+# the low-power part's RTL patch with each table way's clock gate enable registered must fail the bench
+[[fault]]
+patch = "tests/cases/faults/lp_late_way_enable.patch"
+build = "make lp-source"
+fails = "bench"
+
+# Every SRAM clock gate held open must miss the power goal. The goals check catches no fault
+# itself, so the fault's test is sign-off's power and goal checks on the copy's new layout.
+[[fault]]
+name = "compact_gates_open"
+patch = "tests/cases/faults/lp_gates_open.patch"
+build = "make compact-layout"
+command = "signoff run signoff/dce_compact.toml --only bench,placement,power,goals --out build/signoff/fault_power"
+says = "fail power_mw"
+
+# the committed abstract, timing models and hand-off constraints of the part, as make compact-views
+# writes them from the part's layout
+[[rebuilt]]
+committed = "views/compact/dce.lef"
+built = "build/compact/views/dce.lef"
+
+[[rebuilt]]
+committed = "views/compact/dce_*.lib"
+built = "build/compact/views/dce_*.lib"
+
+[[rebuilt]]
+committed = "views/compact/dce_func.sdc"
+built = "build/compact/views/dce_func.sdc"
+
+[[rebuilt]]
+committed = "views/compact/dce_shift.sdc"
+built = "build/compact/views/dce_shift.sdc"
