@@ -246,7 +246,7 @@ ci-early-lp: ci-lay-lp
 	$(MAKE) --no-print-directory -j1 lp-ci-early CI_JOBS=$(CI_JOBS)
 # the compact part takes its pins from the low-power part's routed layout, and its directed runs
 # read the low-power part's source folder
-ci-lay-compact: ci-lay-lp
+ci-lay-compact: ci-lay-lp ci-early-lp
 	$(MAKE) --no-print-directory -j1 compact-ci-layout
 ci-early-compact: ci-lay-compact
 	$(MAKE) --no-print-directory -j1 compact-ci-early CI_JOBS=$(CI_JOBS)
