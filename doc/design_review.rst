@@ -13,7 +13,9 @@ review of that change by a reviewer who was given only the interface and the
 change's plan. Rows G1 to G5 are the risks of the release 1.2 speed grade
 at 1.0 GHz, and row G6 a fault in its hand-off views found while the
 release 1.3 views were written. Rows L1 to L7 are the risks of the release
-1.3 low-power part. Each row gives the failing case,
+1.3 low-power part. Rows F1 and F2 come from a review of the released
+function against the interface, and rows K1 to K5 from a review of the
+release 1.4 compact part. Each row gives the failing case,
 its severity, the fix and the testbench run or layout run that shows the
 fix. Runs named here are the ``+test=`` runs of the testbench.
 
@@ -407,3 +409,72 @@ fix. Runs named here are the ``+test=`` runs of the testbench.
        not give.
      - 900 MHz, change order and 1.0 GHz DEFs rebuilt after the change equal
        those of release 1.2, byte for byte
+   * - F1
+     - The interface said that a command or a walker visit uses the
+       parameters present at its rate stage, four cycles after it issues.
+       The stale rate reads ``RATE_MIN`` at egress, a new record takes
+       ``RATE_INIT`` at the match and the increase thresholds lag the
+       registers by two flip-flops, so a write near a command gave another
+       outcome than the text.
+     - low
+     - The interface states the cycle after the issue at which each
+       parameter is read. No logic changed.
+     - directed run ``params`` (``make directed``, the compact part's extra
+       bench), which writes each parameter under traffic so that it lands
+       at, before and after its stated cycle; ``make directed-case`` and
+       sign-off's ``[[fault]]`` with the stale rate read one cycle early
+   * - F2
+     - The walker section said that a setup that finds the key applies the
+       increase and clears the due bit, but a setup refused at the flow
+       limit leaves a due record due and the walker visits it later.
+     - low
+     - The text says a setup that gains a flow. A refused setup changes
+       nothing.
+     - directed run ``refused``, which checks the later walker visit, its
+       update and every counter
+   * - K1
+     - A core sized at 1.6:1 with the eight-row margin added gives a die of
+       about 1.58:1, which fails the floorplan and outline checks.
+     - serious
+     - The die is 181.440 x 113.400 um, exactly 1.6:1, round a core of
+       177.120 x 109.080 um (404 rows).
+     - sign-off goal ``die_aspect``; ``make check-floorplan`` and the own
+       outline check on the part
+   * - K2
+     - A core sized from the cell area at a fixed utilization needs one row
+       more than the place at the top allows.
+     - serious
+     - The outline is fixed by the place (20,575.3 um2), and the starting
+       utilization is a result: 67.7%.
+     - sign-off goal ``die_area_um2``; the own outline check prints the
+       starting, placed and final utilization
+   * - K3
+     - The floorplan check holds channels to 28 to 34 um and placed
+       utilization to 50 to 65%, which the part's 23.9 um channels and 69%
+       fail at once.
+     - moderate
+     - The part's ranges (channels 23 to 25 um, placed utilization 66 to
+       76%, aspect 1.6 within 1%) are settings of the check. The released
+       parts keep theirs.
+     - ``make check-floorplan`` and its turned-macro case in the part's
+       settings in CI; ``make compact-floorplan-case``, where the released
+       ranges fail the part
+   * - K4
+     - Release 1.3's pin table is absolute, so about a third of the ingress
+       pins, every egress pin and the north pins east of 181.44 um would lie
+       off the die.
+     - serious
+     - A table made from release 1.3's final layout, scaled along each edge
+       into the new band and snapped to tracks; ``[frozen]`` keeps
+       ``ports`` and ``pin_order``.
+     - sign-off ``frozen`` and ``routing`` on the part; sign-off's
+       ``[[fault]]`` with two ingress pins swapped fails ``frozen``
+   * - K5
+     - Release 1.3's 24 um spare grid would leave about 21 groups on the
+       smaller core, and its group names do not carry over.
+     - moderate
+     - A grid of 20 um with seven rows gives 31 groups (496 cells), every
+       cell within 20 um of one; the part's list is generated from its own
+       layout.
+     - ``make compact-spares`` with its three cases; the list
+       ``doc/compact_spare_cells.rst``
