@@ -50,11 +50,14 @@ compact-views-update: compact-views
 	cp $(COMPACT_VIEWS)/dce.lef $(COMPACT_VIEWS)/dce_ss.lib $(COMPACT_VIEWS)/dce_tt.lib $(COMPACT_VIEWS)/dce_ff.lib \
 	    $(COMPACT_VIEWS)/dce_func.sdc $(COMPACT_VIEWS)/dce_shift.sdc views/compact/
 
-# the project's own checks on the part's layout, with the starting and placed utilization
+# the project's own checks on the part's layout, with the starting and placed utilization; the
+# outline check's floor is the part's least placed utilization, 66%, so that its case (half the
+# cells taken out, about 58%) fails
 COMPACT_OWN := $(COMPACT)/own
 compact_own = $(MAKE) --no-print-directory OWN=$(COMPACT_OWN) OWN_DEF=$(COMPACT_FLOW)/6_final.def \
     OWN_NETLIST=$(COMPACT_FLOW)/6_final.v OWN_GDS=$(COMPACT_FLOW)/6_final.gds OWN_SPEF=$(COMPACT_FLOW)/6_final.spef \
-    OWN_START_DEF=$(COMPACT_FLOW)/2_1_floorplan.def OWN_PLACED_DEF=$(COMPACT_FLOW)/3_3_repair.def
+    OWN_START_DEF=$(COMPACT_FLOW)/2_1_floorplan.def OWN_PLACED_DEF=$(COMPACT_FLOW)/3_3_repair.def \
+    OWN_UTILIZATION_MIN=66
 .PHONY: own-compact own-compact-cases compact-figures
 own-compact: compact
 	$(compact_own) own-checks

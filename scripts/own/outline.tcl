@@ -32,9 +32,15 @@ puts [format "cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 puts [format "FIGURE utilization_pct %.1f" $utilization]
 puts [format "FIGURE aspect_ratio %.3f" $aspect]
+# the floor is 52%, at which the first outline was fixed, or the part's own floor where it gives one
+set floor 52.0
+if {[info exists ::env(OWN_UTILIZATION_MIN)] && $::env(OWN_UTILIZATION_MIN) ne ""} {
+    set floor $::env(OWN_UTILIZATION_MIN)
+    if {![string is double -strict $floor]} { error "OWN_UTILIZATION_MIN is not a number: $floor" }
+}
 set faults {}
-if {$utilization < 52.0} {
-    lappend faults [format "utilization %.1f%% is below the 52%% at which the outline was fixed" $utilization]
+if {$utilization < $floor} {
+    lappend faults [format "utilization %.1f%% is below the %.0f%% floor of this outline" $utilization $floor]
 }
 if {abs($aspect / 1.6 - 1.0) > 0.01} {
     lappend faults [format "die aspect ratio %.3f is not 1.6 to 1%%" $aspect]
@@ -43,4 +49,4 @@ if {[llength $faults]} {
     puts "FAIL [join $faults {, and }]"
     exit 1
 }
-puts [format "PASS utilization %.1f%%, at least the 52%% at which the first outline was fixed, die 1.6:1 west to east" $utilization]
+puts [format "PASS utilization %.1f%%, at least the %.0f%% floor of this outline, die 1.6:1 west to east" $utilization $floor]

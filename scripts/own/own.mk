@@ -6,6 +6,9 @@ OWN_GDS ?= build/flow/6_final.gds
 OWN_LAYER_MAP ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 OWN_LEFS = $(STACK)/tech_7m.lef $(CELL_LEFS) $(MACRO_LEFS)
 OWN_CASES := $(OWN)/cases
+# the least final utilization the outline check accepts: 52%, at which the first outline was fixed,
+# unless a part with an outline of its own gives its own floor
+OWN_UTILIZATION_MIN ?= 52
 PYTHON_EXE ?= python3
 
 OWN_CHECKS := own-scan own-reset own-slvt own-straps own-layers own-outline own-gating
@@ -21,7 +24,7 @@ straps_check = $(call own_layout,scripts/own/strap_tracks.tcl,OWN_DEF=$(1))
 layers_check = $(PYTHON_EXE) scripts/own/gds_layers.py $(1) $(OWN_LAYER_MAP)
 # a part that gives its floorplan and placed DEFs also prints its starting and placed utilization
 outline_check = $(if $(OWN_START_DEF),$(PYTHON_EXE) scripts/own/utilization.py start $(OWN_START_DEF) $(OWN_LEFS) && \
-    $(PYTHON_EXE) scripts/own/utilization.py placed $(OWN_PLACED_DEF) $(OWN_LEFS) && )$(call own_layout,scripts/own/outline.tcl,OWN_DEF=$(1))
+    $(PYTHON_EXE) scripts/own/utilization.py placed $(OWN_PLACED_DEF) $(OWN_LEFS) && )$(call own_layout,scripts/own/outline.tcl,OWN_DEF=$(1) OWN_UTILIZATION_MIN=$(OWN_UTILIZATION_MIN))
 gating_check = $(call own_layout,scripts/own/gated_flops.tcl,OWN_NETLIST=$(1))
 
 # a check passes on PASS and exit 0; its log stays in the build folder
