@@ -26,8 +26,10 @@ flop counted at its scan twin, the cells take 4,655.7 um2 and the macros
 8,426.9 um2, so the floorplan starts at 67.7% of the core. After placement,
 repair and the spare cells the cells take 4,986.0 um2 and the placed
 utilization is 69.4%. The routed layout, with its tree, hold buffers and
-repairs, is at 73.1%. The own outline check prints all three figures. Release
-1.3 was at 55.6% on its routed layout.
+repairs, is at 73.1%. The own outline check prints all three figures and
+holds the final figure to at least 66%, the part's least placed utilization
+(the released parts keep their floor of 52%); its case, with half the cells
+taken out (58.3%), fails. Release 1.3 was at 55.6% on its routed layout.
 
 Floorplan
 ---------

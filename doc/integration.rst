@@ -660,3 +660,116 @@ untimed. The list of every spare cell with its place is generated from the
 final layout by ``make lp-spare-list``:
 
 .. include:: spare_cells.rst
+
+Compact part
+------------
+
+Release 1.4 is the low-power part of release 1.3 in a smaller outline, for a
+place at the top with less room. Its function, ports, supply structure,
+clocks, modes, budgets and scan chains are those of release 1.3, and its pins
+keep their edges, layers and order. The outline, the pin places, the clock
+insertion and the spare-cell names are its own, so it does not drop into the
+place of an earlier part. Its views are built by ``make compact-views`` into
+``build/compact/views`` from the part's final layout in
+``build/compact/flow``, with the same checks, and the abstract, timing models
+and hand-off constraints are committed in ``views/compact/``. The figures in
+this section come from the part's layout of run ``compact-1.4``.
+
+The die is 181.440 x 113.400 um with the core 2.16 um inside it on every
+side. Every signal pin is a shape of 0.024 x 0.084 um at the die edge, on
+the edge and layer of the earlier parts, and in the same order along it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 8 10 50
+
+   * - Ports
+     - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - ``ing_*``
+     - west
+     - M4
+     - 99
+     - y from 92.076 to 109.356, above the SRAM row
+   * - ``egr_*``
+     - east
+     - M4
+     - 46
+     - y from 92.076 to 96.396
+   * - ``clk_*``, ``s_axi_*``, ``rst_*``, ``scan_*``
+     - north
+     - M5
+     - 128
+     - x from 3.804 to 177.612
+
+``make compact-views`` writes the pin table of the abstract
+(``views/compact/dce.lef``), which gives every pin's place. ``VDD`` and
+``VSS`` are nine M7 straps each, 0.544 um wide and 21.6 um apart, from y = 0
+to y = 113.400 um. The ``VDD`` straps are centred at x = 4.896 + 21.6 k um
+and the ``VSS`` straps 0.736 um to the west of them (k = 0 to 8). They take
+180 of the 2,835 M7 tracks (6.35%) and the M6 straps 126 of 1,772 M6 tracks
+(7.11%). The abstract obstructs the outline as for the earlier parts, with
+eighteen open M7 columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Low-power part
+     - Compact part
+   * - die
+     - 206.496 x 129.060 um
+     - 181.440 x 113.400 um
+   * - power in the workload run, TT (estimate)
+     - 35.25 mW
+     - 35.41 mW
+   * - static IR drop, worst rail (estimate)
+     - 0.65%
+     - 0.65%
+   * - mean ``clk_core`` insertion, SS and FF
+     - 219.4 ps, 125.5 ps
+     - 211.1 ps, 122.0 ps
+   * - ``clk_core`` register latency range, SS
+     - 199.5 to 251.7 ps
+     - 189.5 to 232.7 ps
+   * - mean ``clk_cfg`` insertion, SS and FF
+     - 219.1 ps, 124.2 ps
+     - 216.6 ps, 123.8 ps
+   * - ``clk_core`` skew, SS and FF
+     - 52.2 ps, 26.3 ps
+     - 43.2 ps, 26.1 ps
+   * - ``clk_cfg`` skew, SS and FF
+     - 6.6 ps, 3.2 ps
+     - 4.2 ps, 5.5 ps
+   * - SRAM clock pins, SS and FF
+     - 210.2 to 242.5 ps, 117.0 to 142.6 ps
+     - 184.9 to 240.6 ps, 109.7 to 137.6 ps
+   * - SRAM gate insertion, SS and FF
+     - 43.2 to 50.3 ps, 19.6 to 22.8 ps
+     - 44.8 to 53.7 ps, 21.5 to 23.8 ps
+   * - timing models' ``clk_core`` tree path, SS, TT, FF
+     - 248.4, 181.5, 144.4 ps
+     - 235.1, 174.8, 140.5 ps
+   * - timing models' minimum ``clk_core`` period, SS
+     - 995.0 ps
+     - 1,039.6 ps
+
+The insertion figures are the mean register latency on extracted wires,
+measured by ``make compact-figures`` (one corner a session). A top places the
+part with its own tree balanced to these figures, not to release 1.1's. The
+port budgets of the earlier parts hold against the registers named in the
+part's hand-off constraints, ``u_rate.command_result_q[13]$_DFF_P_/CLK``
+(``clk_core``) and ``u_regs.rate_min_value[5]$_DFFE_PP_/CLK`` (``clk_cfg``),
+resolved on the part's layout at SS (211.6 and 216.9 ps against tree means
+of 211.1 and 216.6 ps). The power and IR figures take the specification's
+SRAM powers and the SRAMs' typical-only views, and are estimates.
+
+The part holds 496 spare cells in 31 groups, each of release 1.3's mix, on a
+grid of 19.87 x 15.58 um, every standard cell within 20 um of a group. Its
+groups are named by their column and row on this grid, so the names differ
+from release 1.3's and its list, generated from the part's final layout by
+``make compact-spare-list``, is its own:
+
+.. include:: compact_spare_cells.rst

@@ -190,3 +190,21 @@ trials ``scan1`` and ``bal1`` to ``bal6`` share the record
      - 1 (0 short of tracks)
      - 0
      - 5,491
+   * - ``compact-trial``
+     - 79caf84
+     - compact part to global route, six and seven spare rows
+     - +65.3
+     - 0
+     - +17.9
+     - 18 (0 short of tracks)
+     - not routed
+     - 5,537
+   * - ``compact-1.4``
+     - 1290810
+     - GDS and full sign-off of the compact part
+     - +87.6
+     - 0
+     - +19.2
+     - 18 (0 short of tracks)
+     - 0
+     - 5,620

@@ -29,6 +29,22 @@ dce_1g,setup_slack_ns,0.08059
 dce_1g,synth_cells,25566
 dce_1g,timed_endpoints,31592
 dce_1g,wire_length_um,287078
+dce_compact,bench_latency_cycles,13
+dce_compact,bench_throughput_meps,450.05
+dce_compact,cell_area_um2,5620.42
+dce_compact,core_area_um2,19320.2
+dce_compact,die_area_um2,20575.3
+dce_compact,die_aspect,1.6
+dce_compact,excepted_endpoints,0
+dce_compact,exceptions,5
+dce_compact,hold_slack_ns,0.01918
+dce_compact,latency_spread_cycles,0
+dce_compact,period_ns,1.111
+dce_compact,power_mw,35.4073
+dce_compact,setup_slack_ns,0.087564
+dce_compact,synth_cells,28267
+dce_compact,timed_endpoints,31608
+dce_compact,wire_length_um,292717
 dce_eco,bench_latency_cycles,13
 dce_eco,bench_throughput_meps,450.05
 dce_eco,cell_area_um2,5417.42

@@ -8,13 +8,41 @@ every two cycles, applies DCQCN-style rate rules with an increase-timer walker,
 and sends rate updates to the transmit pacer. The block is one flat level,
 `dce`, in ASAP7 on a seven-metal stack, with about 25,600 synthesized cells
 and eight SRAM macros. It comes in two speed grades, 900 MHz (releases 1.0
-and 1.1) and 1.0 GHz (release 1.2), and as a low-power 900 MHz part with
-gated SRAM clocks and spare cells (release 1.3). Each drops into the same
-place at the top. Being flat, its flat timing is the level's own timing.
+and 1.1) and 1.0 GHz (release 1.2), as a low-power 900 MHz part with
+gated SRAM clocks and spare cells (release 1.3), and as that part in a
+smaller outline (release 1.4). Releases 1.0 to 1.3 drop into the same place
+at the top, and release 1.4 into a smaller one. Being flat, its flat timing
+is the level's own timing.
 
-![routed layout of the low-power part](runs/lp-1.3/routed.png)
+![routed layout of the compact part](runs/compact-1.4/routed.png)
 
 ## Status
+
+Release 1.4 is the compact part, described in
+[doc/compact.rst](doc/compact.rst): release 1.3's low-power design (same RTL,
+SRAM clock gates and spare-cell mix) on a die of 181.440 x 113.400 um
+(20,575.3 um2, 1.6:1), 23% less than release 1.3's, laid out in
+`build/compact` by the same flow scripts with the part's settings. The
+outline is fixed by its place at the top, so the starting utilization is a
+result: 67.7%, 69.4% after placement. The pins keep their edges, layers and
+order, on a table scaled from release 1.3's final layout into the shorter
+edges (`scripts/scale_pins.py`). Its clock insertion is its own and stated
+in the integration notes. Its figures are in the first table below. The
+interface now states the cycle at which each parameter is read and that a
+refused setup leaves a due record due (review rows F1 and F2), with two
+directed runs (`make directed`) that are the part's extra bench.
+
+The compact part is **signed off**: run `compact-1.4` at commit 1290810,
+on an empty build folder, gave SIGNOFF PASS for `signoff/dce_compact.toml`
+with the part's locked limits (die 20,575 um2, aspect 1.6), 31 checks passed
+and the four faults caught, and the floorplan check's case, the gate enable
+proof, the spare-cell check and every own check passed on the same layout,
+each case failing as it should. Setup is +87.6 ps at SS (release 1.3:
++124.0), power 35.41 mW (35.25). Global route left 18 gcell edges over the
+router's quarter reserve on M6 at way 1's pin edge, none short of tracks,
+and detailed routing ended with no violation. The release of the part as
+tag `v1.4` is recorded in `runs/release-1.4` once done; until then the
+release is open.
 
 Release 1.3 is the low-power 900 MHz part, described in
 [doc/low_power.rst](doc/low_power.rst). It is release 1.1's function with a
@@ -85,6 +113,40 @@ the 900 MHz DEFs rebuilt after that change are identical to those before.
 The 900 MHz figures below come from run `eco-1.1` and its own checks. The
 outline is fixed for both grades: a die of 206.496 x 129.060 um
 (26,650.4 um2) around a core of 202.176 x 124.740 um (25,219.4 um2).
+
+### Compact 900 MHz, release 1.4
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Die area, aspect | 20,575 to 20,576 um2, 1.59 to 1.61 | 20,575.3 um2, 1.600 | compact-1.4 |
+| Power in the workload, TT (estimate) | <= 38.0 mW | 35.41 mW (35.25 mW in release 1.3) | compact-1.4 |
+| Setup at SS, 5% OCV, both modes | >= 0 | +87.6 ps | compact-1.4 |
+| Hold at SS and FF | >= 0 | +19.2 ps (FF) | compact-1.4 |
+| Hold at the 848 macro input pins, FF | >= 0 | +23.3 ps | compact-1.4 |
+| Slew, capacitance, fanout | Liberty and SDC | no miss | compact-1.4 |
+| Port budgets (west 450 ps, east 500 ps, north 1.0 ns) | met | met (`sdc` delays as locked, `slack` at every corner) | compact-1.4 |
+| Throughput in the workload | >= 450 M/s | 450.05 M/s | compact-1.4 |
+| Latency, every command type | <= 14 cycles, no spread | 13 cycles, spread 0 | compact-1.4 |
+| Static IR drop | <= 3% | 0.65% | compact-1.4 |
+| Shapes on M8, M9, V7, V8 | none | none (routing check, own GDS check) | compact-1.4 |
+| Macro area | 8,426 to 8,428 um2 | 8,426.9 um2 | compact-1.4 |
+| Frozen ports and pin order against release 1.3 | no change | no change | compact-1.4 |
+| Faults caught | every `[[fault]]` | 4 of 4 | compact-1.4 |
+| Coverage, lines and branches | >= 90% | 100% and 100% | compact-1.4 |
+| Mutants, all and control | >= 85%, >= 70% | 100%, 90% | compact-1.4 |
+| Cells | at most 52,000 | 28,267 in sign-off's synthesis | compact-1.4 |
+| SLVT share of instances | <= 28% | 4.76% | own check, compact-1.4 |
+| Straps on M6 and M7 tracks | <= 25% each | 7.11% and 6.35% | own check, compact-1.4 |
+| Outline and utilization | 1.6:1; final at least 66% | 1.600; 67.7% at start, 69.4% placed, 73.1% final | own check, compact-1.4 |
+| Clock-gated flip-flops | >= 85% | 98.9% | own check, compact-1.4 |
+| Scan chains | 8, shift through each | 8 of 8 | own check, compact-1.4 |
+| Four-state reset | no unknown control output | 0 unknown | own check, compact-1.4 |
+| SRAM gate enable holds the chip enable | proof | proved for both units | own check, compact-1.4 |
+| Spare cells, every cell within 20 um of a group | 1% to 2% of instances | 496 cells in 31 groups (1.37%), farthest 16.1 um | own check, compact-1.4 |
+| Floorplan: aspect, channels, placed utilization | 1.6 within 1%, 23 to 25 um, 66% to 76% | 1.600, 23.89 um, 69.4% | floorplan check, compact-1.4 |
+| Clock insertion, mean and skew, `clk_core` SS and FF | stated for the top | 211.1 ps and 43.2 ps; 122.0 ps and 26.1 ps | own figures, compact-1.4 |
+| Clock insertion, mean and skew, `clk_cfg` SS and FF | stated for the top | 216.6 ps and 4.2 ps; 123.8 ps and 5.5 ps | own figures, compact-1.4 |
+| Directed runs of parameter sample points and a refused setup | pass, case fails | pass, case fails | `make directed`, compact-1.4 sign-off's extra bench and fault |
 
 ### 900 MHz, release 1.1
 
@@ -172,6 +234,21 @@ anew, the netlist that its `equiv` check compares with, not the layout.
 | Cells | at most 52,000 | 25,628 synthesized, 28,181 with the spare cells after placement | lp-1.3 |
 
 Open items and known weaknesses:
+- Compact part: global route left 18 gcell edges over the router's quarter
+  reserve on M6 over way 1's pin edge (read data of ways 0 to 2 crossing
+  way 1), none short of tracks; detailed routing was clean. A region that
+  keeps each way's read gates in its own channel was not tried. DRC ran on
+  four draws of 46 of the die's 228 windows (default and `--seed` 2 to 4),
+  with no violation; undrawn windows were not checked. Setup margin is
+  +87.6 ps, 36 ps less than release 1.3's.
+- Compact part: sign-off's `bench` check runs the part's own testbench; the
+  directed runs (the extra bench) are run by `coverage`, by CI and by
+  `make directed`, not by `bench`. The params run sees a read one cycle
+  early only for parameters read at odd cycles and one cycle late only for
+  even ones, since a write lands every second cycle, and it writes no
+  parameter around a walker visit. `frozen` compares ports and pin order
+  only; the pin places are the part's own, and the scaled table is checked
+  by the routing check and the frozen fault, not against a second source.
 - DRC ran on seven draws of 55 of the die's 273 windows on the 1.1 layout
   (default and `--seed` 2 to 7), with no violation. The windows that no draw
   took were not checked, and the report does not say which windows it drew,
@@ -251,7 +328,13 @@ so CI also routes that layout. For the low-power part it runs the same set
 with mutants, since its RTL differs from release 1.1's (`make lp-ci`), and
 adds the gate enable proof with its case and the spare-cell check with its
 cases on the placed DEF. The part's pins come from release 1.1's final
-layout, which CI also builds. `make ci` runs these as three streams side by
+layout, which CI also builds. For the compact part it runs its flow through
+placement with the stage and floorplan checks and their cases (the released
+parts' ranges must fail it), the spare-cell check with its cases on the
+placed DEF, the two directed runs and their case, and sign-off's early check
+on the placed DEF; its function checks are release 1.3's, on the same RTL.
+Its pins come from release 1.3's final layout, which CI also builds.
+`make ci` runs these as three streams side by
 side (function checks, layouts, early checks), sign-off's checks with six
 jobs; a stream that rebuilds a source folder waits until the function checks
 that read it have ended. `make g1-ci` and `make lp-ci` run one part's set in
@@ -260,13 +343,17 @@ sequence.
 | Command | What it does |
 |---|---|
 | `make` | the layout to GDS, with pictures after placement, tree and routing |
-| `make signoff` | rebuilds the level to GDS, applies the change order, builds the views, runs `signoff run` on `signoff/dce.toml` and `signoff/dce_eco.toml`, the change's equivalence job and the own checks on the change's layout, then the 1.0 GHz grade's (`make g1-signoff`) and the low-power part's (`make lp-signoff`) |
+| `make signoff` | rebuilds the level to GDS, applies the change order, builds the views, runs `signoff run` on `signoff/dce.toml` and `signoff/dce_eco.toml`, the change's equivalence job and the own checks on the change's layout, then the 1.0 GHz grade's (`make g1-signoff`), the low-power part's (`make lp-signoff`) and the compact part's (`make compact-signoff`) |
 | `make g1`, `make g1-views` | the 1.0 GHz grade to GDS in `build/g1/flow`, and its hand-off views in `build/g1/views` |
 | `make g1-signoff` | `signoff run signoff/dce_1g.toml`, the insertion check, the timer tick run with their cases, and the own checks on the grade's layout |
 | `make g1-trial` | release 1.1's layout timed under the grade's constraints |
 | `make lp`, `make lp-views` | the low-power part to GDS in `build/lp/flow`, and its hand-off views in `build/lp/views` |
 | `make lp-signoff` | `signoff run signoff/dce_lp.toml`, the insertion check, the gate enable proof, the spare-cell check with their cases, the duty run and the own checks on the part's layout |
 | `make lp-spare-list` | the spare-cell list of the integration notes, from the part's final layout |
+| `make compact`, `make compact-views` | the compact part to GDS in `build/compact/flow`, and its hand-off views in `build/compact/views` |
+| `make compact-signoff` | `signoff run signoff/dce_compact.toml`, the floorplan check's released-ranges case, the gate enable proof, the spare-cell check with their cases, and the own checks with the clock figures on the part's layout |
+| `make compact-spare-list` | the part's spare-cell list (`doc/compact_spare_cells.rst`), from its final layout |
+| `make directed`, `make directed-case` | the directed runs of the parameter sample points and of a refused setup, and the case that moves the stale-rate sample one cycle |
 | `make eco`, `make eco-equivalence` | the change order on the routed 1.0 database, and its final netlist proved against the patched RTL |
 | `make own-eco` | the project's own checks on the change's layout |
 | `make ci` | the CI checks above |
@@ -289,4 +376,6 @@ ASAP7 platform under `$FLOW_HOME`.
 - [doc/eco.rst](doc/eco.rst): the release 1.1 change order
 - [doc/grade.rst](doc/grade.rst): the release 1.2 speed grade at 1.0 GHz
 - [doc/low_power.rst](doc/low_power.rst): the release 1.3 low-power part
+- [doc/compact.rst](doc/compact.rst): the release 1.4 compact part, with its plan and floorplan
+- [doc/compact_spare_cells.rst](doc/compact_spare_cells.rst): the compact part's spare-cell list, generated
 - [runs/runs.rst](runs/runs.rst): the layout runs and their records
