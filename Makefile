@@ -97,7 +97,11 @@ FLOW_SETTING_NAMES := PIN_TABLE PLACE_DENSITY PLACE_SETUP_MARGIN TREE_MAX_SKEW T
     SPARE_ROWS CORE_WIDTH CORE_HEIGHT FLOORPLAN_CHANNEL FLOORPLAN_UTILIZATION
 FLOW_SETTINGS := $(foreach name,$(FLOW_SETTING_NAMES),$(if $(FLOW_$(name)),FLOW_$(name)=$(FLOW_$(name))))
 export $(addprefix FLOW_,$(FLOW_SETTING_NAMES))
-LAYOUT_SETTINGS := $(LAYOUT) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS) $(CELL_LEFS) $(MACRO_LEFS) $(PLACE_DONT_USE) $(FLOW_SETTINGS)
+# the floorplan check's ranges are read by the check alone, so they are no input of any stage and a
+# check in other ranges (its case) does not lay the build out again
+FLOW_CHECK_SETTING_NAMES := FLOORPLAN_CHANNEL FLOORPLAN_UTILIZATION
+FLOW_STAGE_SETTINGS := $(foreach name,$(filter-out $(FLOW_CHECK_SETTING_NAMES),$(FLOW_SETTING_NAMES)),$(if $(FLOW_$(name)),FLOW_$(name)=$(FLOW_$(name))))
+LAYOUT_SETTINGS := $(LAYOUT) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS) $(CELL_LEFS) $(MACRO_LEFS) $(PLACE_DONT_USE) $(FLOW_STAGE_SETTINGS)
 define stage
 $$(STAMPS)/$(1): $$(STAMPS)/$(3) $$(STAMPS)/stack FORCE
 	$$(call stamp,$$(STAMPS)/$(3) $(2) $(5) $$(LOAD),$$(LAYOUT_SETTINGS))
