@@ -208,3 +208,12 @@ trials ``scan1`` and ``bal1`` to ``bal6`` share the record
      - 18 (0 short of tracks)
      - 0
      - 5,620
+   * - ``release-1.4``
+     - cf3c2bb (``v1.4``)
+     - five configurations, full sign-off, and --release of the compact part, clean clone
+     - +87.6
+     - 0
+     - +19.2
+     - 18 (0 short of tracks)
+     - 0
+     - 5,620

@@ -40,9 +40,17 @@ proof, the spare-cell check and every own check passed on the same layout,
 each case failing as it should. Setup is +87.6 ps at SS (release 1.3:
 +124.0), power 35.41 mW (35.25). Global route left 18 gcell edges over the
 router's quarter reserve on M6 at way 1's pin edge, none short of tracks,
-and detailed routing ended with no violation. The release of the part as
-tag `v1.4` is recorded in `runs/release-1.4` once done; until then the
-release is open.
+and detailed routing ended with no violation. Release 1.4 is tag `v1.4`
+(commit cf3c2bb): from a fresh clone of it beside the locked files, with an
+empty build folder, `make signoff` gave SIGNOFF PASS for all five
+configurations (`dce`, `dce_eco`, `dce_1g`, `dce_lp`, `dce_compact`) in
+6,197 s, with `lock` judged and `record` passed in each (18 of 18 for the
+compact part), and every own check and case, equivalence job, insertion
+check, tick run, gate enable proof, spare-cell check and duty run passed;
+`signoff run signoff/dce_compact.toml --release` gave SIGNOFF PASS (run
+`release-1.4`). The clone's final DEFs of releases 1.0 to 1.3 are identical,
+by SHA-256, to release 1.3's, and the compact part's to run `compact-1.4`'s.
+CI (`.ci/run`, empty HOME, fresh clone) took 775 s.
 
 Release 1.3 is the low-power 900 MHz part, described in
 [doc/low_power.rst](doc/low_power.rst). It is release 1.1's function with a
@@ -115,6 +123,10 @@ outline is fixed for both grades: a die of 206.496 x 129.060 um
 (26,650.4 um2) around a core of 202.176 x 124.740 um (25,219.4 um2).
 
 ### Compact 900 MHz, release 1.4
+
+The figures below come from run `compact-1.4` (commit 1290810) and its own
+checks on the same layout; run `release-1.4` (tag `v1.4`, commit cf3c2bb)
+gave the same sign-off figures on a fresh clone.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
