@@ -124,7 +124,9 @@ Continuous integration
 compact part's flow, directed runs and early check as tagged; later commits
 up to the tag changed an own check, documents and the record) in 775 s,
 within the 20-minute aim, while the part's layout and its record sign-off
-ran on the same machine.
+ran on the same machine. On a fresh clone of 2c1f044 (after the tag, with
+the floorplan check's ranges out of the stage inputs and this record's first
+version), with nothing else running, it passed in 634 s.
 
 Not checked
 -----------

@@ -50,7 +50,8 @@ check, tick run, gate enable proof, spare-cell check and duty run passed;
 `signoff run signoff/dce_compact.toml --release` gave SIGNOFF PASS (run
 `release-1.4`). The clone's final DEFs of releases 1.0 to 1.3 are identical,
 by SHA-256, to release 1.3's, and the compact part's to run `compact-1.4`'s.
-CI (`.ci/run`, empty HOME, fresh clone) took 775 s.
+CI (`.ci/run`, empty HOME, fresh clone) took 634 s at commit 2c1f044 with
+nothing else running.
 
 Release 1.3 is the low-power 900 MHz part, described in
 [doc/low_power.rst](doc/low_power.rst). It is release 1.1's function with a
