@@ -9,6 +9,8 @@ EQUIVALENCE = eqcheck --config
 EQUIVALENCE_JOB = tclsh tools/eqcheck_job.tcl
 SIMULATE = poppy sim --threads 4
 export LAYOUT_HOOKS = tools/layout_hooks.tcl
+# steps of the layout tool that only the change orders call
+export LAYOUT_CHECKS = tools/routing_check.tcl
 
 # the tools that the flow and its checks call, all installed with the machine
 TOOLS := gatesyn laypnr eqcheck poppy verilator openroad yosys signoff tclsh
