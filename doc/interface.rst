@@ -353,7 +353,8 @@ A visit applies the increase rule, clears the due bit, counts in
 with the record's index, generation and share. A candidate whose way is free
 but which is not due or not valid has its due bit cleared and is not visited.
 A candidate that is due but whose way is not free counts in
-``WALKER_BLOCKED`` and stays due.
+``WALKER_BLOCKED`` and stays due, unless the command of slot n writes the
+candidate record itself. That slot is not counted.
 
 The way of the candidate is free in slot n unless the command of slot n reads
 it. A setup reads all four ways. An event or a teardown reads all four ways
@@ -389,6 +390,27 @@ the queue is full, while ``ENABLE`` is 0, and while the engine is in reset or
 clearing its SRAMs. With a command offered in every cycle, the engine accepts
 exactly one command every two cycles (450 M commands/s at 900 MHz and
 500 M commands/s at 1.0 GHz).
+
+``ENABLE`` takes a written value at the ``clk_cfg`` edge W that takes the
+write, which is also a ``clk_core`` edge. After a write of 0, ``ing_ready`` is
+low in the cycle that begins at W, so a command taken at W is the last one
+accepted, and none is taken at W + 1 or at any later edge while ``ENABLE`` is
+0. When a write of 1 is taken at W, ``ing_ready`` rises at W + 1 if the
+queue has room and the engine is out of reset, so that it is first sampled
+high at W + 2. A reset of the registers returns ``ENABLE`` to 1 at the first
+``clk_cfg`` edge after E, the first edge that samples ``rst_cfg_n`` low, also
+while the reset goes on, so ``ing_ready`` is first sampled high at E + 4. A
+write that leaves byte 0 out does not change ``ENABLE`` and moves neither
+edge.
+
+Erratum of releases 1.0 to 1.4: in these parts ``ENABLE`` reaches the port
+only through the queue's registered ready. After a write of 0 taken at W,
+``ing_ready`` stays high in the cycle from W to W + 1 if the queue was not
+full at W, and a command offered in that cycle is accepted at W + 1 and
+executed. Nothing is lost, but software that writes 0 to close the port must
+allow for one more command. Release 1.5 closes the port at W as described
+above. The edge at which ``ing_ready`` rises after ``ENABLE`` returns to 1 is
+the same in every release.
 
 Registers
 ---------
@@ -508,7 +530,8 @@ decrease window of the same length.
      - walker visits
    * - 0x128
      - ``WALKER_BLOCKED``
-     - slots in which a due candidate's way was not free
+     - slots in which a due candidate's way was not free, other than slots
+       whose own command writes the candidate record
    * - 0x12C
      - ``EGRESS_UPDATES``
      - cycles with ``egr_valid`` high
