@@ -41,10 +41,11 @@ export PLATFORM_DIR SDC_FUNC SDC_SHIFT SLOW_LIBS SS_LIBS FF_LIBS MACRO_LIBS CELL
 
 # Each stage depends on a stamp that holds the hash of its inputs' content, its settings and the
 # stamp of the stage before. The stamp is rewritten only when the hash changes, so new dates alone
-# redo nothing, and a changed input redoes its stage and every later one.
+# redo nothing, and a changed input redoes its stage and every later one. The new hash goes to a
+# file of the process's own, since sign-off's two streams may check the same stamps at once.
 STAMPS := $(BUILD)/stamps
-stamp = @mkdir -p $(STAMPS); { echo '$(strip $(2))'; cat $(1); } | sha256sum > $@.new; \
-    if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+stamp = @mkdir -p $(STAMPS); { echo '$(strip $(2))'; cat $(1); } | sha256sum > $@.new.$$$$; \
+    if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # the summary line of a stage goes into the run record, also when the stage stops
 summary = grep "^summary" $(BUILD)/$(1).log | sed "s/^summary/$$(date +%F\ %T)/" >> $(BUILD)/run_summary.txt || true
@@ -56,7 +57,7 @@ run = $(1) > $(BUILD)/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(2).log; $(call su
 .PHONY: all flow layout gds pictures stack check-stack check-stack-case synth floorplan place cts \
         route equivalence equivalence-placed equivalence-cases check-tools check-floorplan check-floorplan-case signoff signoff-early ci \
         picture clean-flow FORCE
-all: gds pictures eco g1 lp compact
+all: gds pictures eco g1 lp compact compact-eco
 flow: $(BUILD)/3_3_repair.def
 layout: $(BUILD)/6_final.def
 gds: $(BUILD)/6_final.gds
@@ -196,33 +197,44 @@ $(eval $(call picture,cts,4_1_cts))
 $(eval $(call picture,routed,6_final))
 picture: pictures
 
-# the full sign-off of release 1.0 and of the change order on it, then the change's equivalence
-# job and the project's own checks on the change's layout, then the 1.0 GHz grade's, the
-# low-power part's and the compact part's; any failing fails
+# Every layout and view is built first, one after the other. Then two streams run side by side,
+# each in sequence: the full sign-off of release 1.0 and of the change order on it, the change's
+# equivalence job, the own checks on the change's layout and the 1.0 GHz grade's sign-off; and
+# the low-power part's, the compact part's and the compact part's change order's. The streams
+# share no source folder, and any failing fails.
+.PHONY: signoff-layouts signoff-released signoff-parts
 signoff: gds eco views
+	$(MAKE) --no-print-directory signoff-layouts
+	$(MAKE) --no-print-directory -j 2 -k --output-sync=recurse signoff-released signoff-parts
+signoff-layouts: g1 g1-views lp lp-views compact compact-views compact-eco compact-eco-views
+signoff-released:
 	status=0; signoff run signoff/dce.toml || status=$$?; \
 	signoff run signoff/dce_eco.toml || status=$$?; \
 	$(MAKE) eco-equivalence || status=1; \
 	$(MAKE) own-eco || status=1; \
 	$(MAKE) g1-signoff || status=1; \
-	$(MAKE) lp-signoff || status=1; \
+	exit $$status
+signoff-parts:
+	status=0; $(MAKE) lp-signoff || status=1; \
 	$(MAKE) compact-signoff || status=1; \
+	$(MAKE) compact-eco-signoff || status=1; \
 	exit $$status
 
 # Continuous integration: sign-off's function checks of every configuration, the flow through
 # placement with its checks, the equivalence of the synthesized and the placed netlist with the
-# RTL (only a proof passes), and sign-off's early check on each placed DEF. It runs as three
-# streams side by side: the function checks, the layouts, and the early checks. A stream waits
+# RTL (only a proof passes), and sign-off's early check on each placed DEF. It runs as four
+# streams side by side: the function checks, those of the change order on the compact part, the
+# layouts, and the early checks. A stream waits
 # for the targets whose sources it rebuilds, so that no source folder is rewritten while another
 # stream reads it.
 CI_JOBS := 6
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-.PHONY: ci-streams ci-fn-eco ci-fn-g1 ci-fn-lp ci-fn-dce ci-lay-base ci-route-base ci-lay-g1 ci-lay-lp \
+.PHONY: ci-streams ci-fn-eco ci-fn-g1 ci-fn-lp ci-fn-dce ci-lay-base ci-route-base ci-lay-g1 ci-lay-lp ci-fn-compact-eco \
         ci-early-base ci-early-g1 ci-early-lp ci-lay-compact ci-early-compact
 ci:
 	$(MAKE) --no-print-directory -j1 eco-source
-	$(MAKE) --no-print-directory -j 3 --output-sync=recurse ci-streams
-ci-streams: ci-fn-dce ci-early-base ci-early-g1 ci-early-lp ci-early-compact
+	$(MAKE) --no-print-directory -j 4 --output-sync=recurse ci-streams
+ci-streams: ci-fn-dce ci-early-base ci-early-g1 ci-early-lp ci-early-compact ci-fn-compact-eco
 ci-fn-eco:
 	signoff run signoff/dce_eco.toml --only $(FUNCTION_CHECKS) -j $(CI_JOBS) --out build/signoff/ci.eco
 ci-fn-g1: ci-fn-eco
@@ -231,6 +243,9 @@ ci-fn-lp: ci-fn-g1
 	$(MAKE) --no-print-directory -j1 lp-ci-function
 ci-fn-dce: ci-fn-lp
 	signoff run signoff/dce.toml --only $(FUNCTION_CHECKS) -j $(CI_JOBS) --out build/signoff/ci
+# the change order's copy is a folder of its own, which no other stream rebuilds
+ci-fn-compact-eco:
+	$(MAKE) --no-print-directory -j1 compact-eco-ci-function CI_JOBS=$(CI_JOBS)
 ci-lay-base:
 	$(MAKE) --no-print-directory -j1 check-stack check-stack-case
 	$(MAKE) --no-print-directory -j1 flow check-floorplan check-floorplan-case
@@ -262,5 +277,6 @@ include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
 include compact/compact.mk
+include compact_eco/compact_eco.mk
 include scripts/views.mk
 include tests/directed/directed.mk

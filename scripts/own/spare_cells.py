@@ -1,12 +1,16 @@
 """Check the spare cells of a placed or final layout.
 
-spare_cells.py DEF LEF [LEF ...]
+spare_cells.py [--in-use LIST] DEF LEF [LEF ...]
 
 Every standard cell (fillers, decaps and taps aside) must lie within 20 um of the centre of a
 spare group, every group must hold its whole mix, every spare input must sit on a tie cell's
 net (the flop and its gate on the scan enable, the clock and the chain where that is their
 job), and every spare output must be open, except the flop's chain output and the gate's
 clock output. A layout without spare cells fails.
+
+LIST names the spare cells that a metal-only change has put in use, one a line. A listed cell
+is held to the opposite rule: it must be a spare gate, no input may be left on a tie or without
+a driver, and every output must drive a net.
 """
 import math
 import re
@@ -182,7 +186,47 @@ class Layout:
         return found
 
 
+def read_in_use(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise SystemExit(f"FAIL spares in use: {error}")
+    names = [line.split("#")[0].strip() for line in lines]
+    names = [name for name in names if name]
+    if not names:
+        raise SystemExit(f"FAIL spares in use: {path} lists no cell")
+    return names
+
+
+def in_use_faults(layout, inst):
+    """What keeps a listed spare from being in use: a tied or undriven input, an open output."""
+    faults = []
+    master = layout.components[inst][0]
+    for pin, direction in layout.masters[master]["pins"].items():
+        where = f"{inst}/{pin}"
+        if direction == "OUTPUT":
+            if not layout.loads(inst, pin):
+                faults.append(f"{where} drives nothing")
+        elif direction == "INPUT":
+            source = layout.source(inst, pin)
+            if source is None:
+                faults.append(f"{where} has no driver")
+            elif source[0] != "PIN" and layout.components[source[0]][0].startswith(("TIELO", "TIEHI")):
+                faults.append(f"{where} is still on the tie {source[0]}")
+    return faults
+
+
+def connections(layout, inst):
+    master = layout.components[inst][0]
+    pins = [p for p, d in layout.masters[master]["pins"].items() if d in ("INPUT", "OUTPUT")]
+    return ", ".join(f"{pin} on {layout.net_of.get((inst, pin), 'no net')}" for pin in pins)
+
+
 def main(argv):
+    in_use = None
+    if len(argv) > 2 and argv[1] == "--in-use":
+        in_use = read_in_use(argv[2])
+        argv = argv[:1] + argv[3:]
     if len(argv) < 3:
         sys.exit(__doc__)
     layout = Layout(argv[1], argv[2:])
@@ -249,11 +293,14 @@ def main(argv):
               f"at {farthest[0]:.2f} um")
 
     # inputs on ties, the flop and its gate on their scan and clock nets, outputs open
+    listed = set(in_use or [])
     faults = []
     for key, group in sorted(groups.items()):
         prefix = f"spare_{key[0]}_{key[1]}"
         gate, flop = group.get("gate_0"), group.get("flop_0")
         for cell, inst in sorted(group.items()):
+            if inst in listed:
+                continue
             master = components[inst][0]
             for pin, direction in layout.masters[master]["pins"].items():
                 if direction not in ("INPUT", "OUTPUT"):
@@ -302,8 +349,36 @@ def main(argv):
     print(f"FIGURE spare_inputs {inputs}")
     if faults:
         failures.append(f"spare pins: {len(faults)} faults, such as {'; '.join(faults[:4])}")
-    else:
+    elif in_use is None:
         print(f"PASS spare pins: {inputs} inputs tied or on their scan and clock nets, outputs open apart from the chain and the gated clock")
+    else:
+        spare_inputs = sum(1 for group in groups.values() for inst in group.values() if inst not in listed
+                           for d in layout.masters[components[inst][0]]["pins"].values() if d == "INPUT")
+        print(f"PASS spare pins: {spare_inputs} inputs of the cells not in use tied or on their scan and clock nets, "
+              f"outputs open apart from the chain and the gated clock")
+
+    # cells in use: listed once, spare gates, and connected
+    if in_use is not None:
+        kinds = {inst: cell for group in groups.values() for cell, inst in group.items()}
+        wrong = []
+        for inst in sorted(listed):
+            if in_use.count(inst) > 1:
+                wrong.append(f"{inst} is listed {in_use.count(inst)} times")
+            if inst not in components:
+                wrong.append(f"{inst} is not in the layout")
+            elif kinds.get(inst) not in MIX:
+                wrong.append(f"{inst} is not a spare cell")
+            elif kinds[inst] in ("tielo", "tiehi"):
+                wrong.append(f"{inst} is a tie cell, not a spare gate")
+            else:
+                wrong += in_use_faults(layout, inst)
+        print(f"FIGURE spares_in_use {len(listed)}")
+        if wrong:
+            failures.append(f"spares in use: {len(wrong)} faults, such as {'; '.join(wrong[:4])}")
+        else:
+            for inst in sorted(listed):
+                print(f"in use {inst} {components[inst][0]}: {connections(layout, inst)}")
+            print(f"PASS spares in use: {len(listed)} listed cells are spares, every input off the ties and every output driving a net")
 
     for failure in failures:
         print(f"FAIL {failure}")
