@@ -45,6 +45,22 @@ dce_compact,setup_slack_ns,0.087564
 dce_compact,synth_cells,28267
 dce_compact,timed_endpoints,31608
 dce_compact,wire_length_um,292717
+dce_compact_eco,bench_latency_cycles,13
+dce_compact_eco,bench_throughput_meps,450.05
+dce_compact_eco,cell_area_um2,5620.42
+dce_compact_eco,core_area_um2,19320.2
+dce_compact_eco,die_area_um2,20575.3
+dce_compact_eco,die_aspect,1.6
+dce_compact_eco,excepted_endpoints,0
+dce_compact_eco,exceptions,5
+dce_compact_eco,hold_slack_ns,0.01918
+dce_compact_eco,latency_spread_cycles,0
+dce_compact_eco,period_ns,1.111
+dce_compact_eco,power_mw,35.4093
+dce_compact_eco,setup_slack_ns,0.087564
+dce_compact_eco,synth_cells,28478
+dce_compact_eco,timed_endpoints,31608
+dce_compact_eco,wire_length_um,292824
 dce_eco,bench_latency_cycles,13
 dce_eco,bench_throughput_meps,450.05
 dce_eco,cell_area_um2,5417.42

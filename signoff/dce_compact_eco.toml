@@ -134,7 +134,7 @@ fails = "frozen"
 name = "compact_eco_gates_open"
 patch = "tests/cases/faults/lp_gates_open.patch"
 build = "make compact-eco-layout"
-command = "signoff run signoff/dce_compact_eco.toml --only bench,placement,power,goals --out build/signoff/fault_power_eco"
+command = "signoff run signoff/dce_compact_eco.toml --only bench,placement,power,frozen,goals --out build/signoff/fault_power_eco"
 says = "fail power_mw"
 
 # the committed abstract, timing models and hand-off constraints of the part, as make
