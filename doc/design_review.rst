@@ -15,7 +15,10 @@ at 1.0 GHz, and row G6 a fault in its hand-off views found while the
 release 1.3 views were written. Rows L1 to L7 are the risks of the release
 1.3 low-power part. Rows F1 and F2 come from a review of the released
 function against the interface, and rows K1 to K5 from a review of the
-release 1.4 compact part. Each row gives the failing case,
+release 1.4 compact part. Rows N1 to N3 come from a second review of the
+released function against the interface, at limits, on errors and at mode
+changes, and rows M1 to M4 from a review of the release 1.5 change order
+that fixes N1. Each row gives the failing case,
 its severity, the fix and the testbench run or layout run that shows the
 fix. Runs named here are the ``+test=`` runs of the testbench.
 
@@ -478,3 +481,86 @@ fix. Runs named here are the ``+test=`` runs of the testbench.
        layout.
      - ``make compact-spares`` with its three cases; the list
        ``doc/compact_spare_cells.rst``
+   * - N1
+     - With ``ing_valid`` held high, a write of 0 to ``CONTROL`` taken at
+       ``clk_cfg`` edge W leaves ``ing_ready`` high in the ``clk_core`` cycle
+       from W to W + 1, because ``ENABLE`` reaches the port only through the
+       queue's registered ready. The command offered then is accepted at
+       W + 1 and executed. Every part up to release 1.4 does this, and the
+       released testbench skips its ready check for eight cycles round a
+       ``CONTROL`` write.
+     - moderate
+     - The port is open only while the registered ready is high, the reset
+       capture is low and ``ENABLE`` is 1 (``compact_eco/rtl.patch``), made
+       on the compact part's routed layout by a metal-only change order
+       with two spare cells (release 1.5). The interface states the fixed
+       edge and the window of releases 1.0 to 1.4 as an erratum.
+     - the ``registers`` run of the release 1.5 testbench
+       (``compact_eco/bench.patch``), which ends with the ``CONTROL`` write
+       edges and fails on release 1.4's RTL as sign-off's ``[[fault]]`` and
+       ``make compact-eco-bench-case``, and on its final netlist in
+       gate-level simulation (``make compact-eco-gatesim``)
+   * - N2
+     - The counter table says that ``WALKER_BLOCKED`` counts slots in which a
+       due candidate's way was not free, but a slot whose own command writes
+       the candidate record is not counted, by the RTL and the model alike.
+     - low
+     - The counter table and the walker's rules say so.
+     - the testbench's counter checks, unchanged
+   * - N3
+     - The interface does not say at which edge ``ing_ready`` rises after
+       ``ENABLE`` returns to 1, by a write or by a reset of the registers.
+     - low
+     - The interface states it: one ``clk_core`` edge after the edge that
+       takes a write of 1, first sampled high one edge later, and for a
+       register reset from the first ``clk_cfg`` edge after the one that
+       samples ``rst_cfg_n`` low.
+     - the release 1.5 testbench's ``registers`` run, at writes of 1 and at
+       register resets of one and three samples
+   * - M1
+     - A synthesis netlist of the patched RTL alone has no partner for
+       release 1.4's 31 spare flip-flops, so sign-off's ``equiv`` leaves
+       their next state undecided.
+     - serious
+     - The synthesis netlist is the patched RTL synthesized again and taken
+       through the part's floorplan and spare step, which adds release
+       1.4's spare cells under their own names (``make compact-eco-spares``
+       checks that the count matches).
+     - sign-off ``equiv`` and ``rtl`` on ``dce_compact_eco``; the project's
+       equivalence job on the final netlist (``make
+       compact-eco-equivalence``)
+   * - M2
+     - A new sink on the ``ENABLE`` net makes the router reroute that net
+       whole and move neighbours and clock trunks, up to M7, so held masks
+       on M6 and M7 change.
+     - moderate
+     - The gate takes the ``CONTROL`` register's own QN net, which runs on M2
+       and M3, rather than the net after its inverter, which runs on M6 and
+       M7. The changed nets are routed on M2 to M5 in a session read from
+       the DEF with every other net held as special wiring, and their wiring
+       is spliced into the edited DEF. Fill is not touched.
+     - sign-off ``frozen`` with ``base_layers``, ``clock_tree`` and M6, M7,
+       V5 and V6 held; the ``[[fault]]`` that reroutes the inverted
+       ``ENABLE`` net too fails ``frozen``
+   * - M3
+     - The part's own spare-cell check requires every spare input tied and
+       every output open, so the pins put in use fail it, and writing the
+       list again into release 1.4's document would change a released file.
+     - moderate
+     - The check takes the list of spare cells in use as an allowance
+       (``compact_eco/spares_in_use.txt``). Release 1.5 has its own list,
+       ``doc/compact_eco_spare_cells.rst``, which marks them.
+     - ``make compact-eco-spares-check`` and its cases, among them an
+       unlisted spare connected
+   * - M4
+     - The one-cycle window appears only when the queue is not full at W,
+       since a full queue keeps the registered ready low. A case that writes
+       ``CONTROL`` under the saturating workload alone may not show it.
+     - moderate
+     - The testbench run writes ``CONTROL`` with the queue part full under
+       traffic, from one command queued to a full queue, with commands
+       filled in every cycle or held at one a slot, taken at W or offered
+       after it. W itself can fall only on the second edge of a slot.
+     - the ``registers`` run and its ``[[fault]]`` on release 1.4's RTL;
+       42 of its 48 writes of 0 fail there, the six others find the queue
+       full

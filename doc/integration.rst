@@ -773,3 +773,72 @@ from release 1.3's and its list, generated from the part's final layout by
 ``make compact-spare-list``, is its own:
 
 .. include:: compact_spare_cells.rst
+
+Compact part, release 1.5
+-------------------------
+
+Release 1.5 is release 1.4 with one metal-only change, described in
+``doc/compact_eco.rst``: ``ing_ready`` is low from the ``clk_cfg`` edge that
+takes a write of 0 to ``ENABLE``. It is a drop-in for release 1.4. The
+outline, the pins and their shapes, the pin order, the supply straps and the
+clock tree are release 1.4's, which sign-off's ``[frozen]`` table holds
+(``ports``, ``pins``, ``pin_order``, ``outline``, ``clock_tree``,
+``base_layers``, and the masks V5, M6, V6 and M7). Its views are built by
+``make compact-eco-views`` into ``build/compact_eco/views`` from the changed
+layout in ``build/compact_eco/flow``, and the abstract, timing models and
+hand-off constraints are committed in ``views/compact_eco/``. The abstract
+equals release 1.4's. The figures below come from the changed layout of run
+``compact-eco-1.5``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - mean ``clk_core`` insertion, SS and FF
+     - 211.1 ps, 122.0 ps
+     - 211.1 ps, 122.0 ps
+   * - mean ``clk_cfg`` insertion, SS and FF
+     - 216.6 ps, 123.8 ps
+     - 216.6 ps, 123.8 ps
+   * - ``clk_core`` skew, SS and FF
+     - 43.2 ps, 26.1 ps
+     - 43.2 ps, 26.1 ps
+   * - ``clk_cfg`` skew, SS and FF
+     - 4.2 ps, 5.5 ps
+     - 4.2 ps, 5.5 ps
+   * - timing models' ``clk_core`` tree path, SS, TT, FF
+     - 235.1, 174.8, 140.5 ps
+     - 235.1, 174.8, 140.5 ps
+   * - timing models' minimum ``clk_cfg`` period, SS
+     - 581.9 ps
+     - 655.9 ps
+
+The ``clk_cfg`` minimum period of the timing models rises because the
+``CONTROL`` register now reaches ``ing_ready`` within the ``clk_core`` cycle.
+The hand-off constraints resolve the ``clk_core`` reference on another
+register of the same latency at SS, ``u_bptr.write_data_q[2]$_DFF_P_/CLK``
+(211.6 ps, as for release 1.4's reference), and the ``clk_cfg`` reference on
+the same register as release 1.4.
+
+The port's timing changes on one output. ``ing_ready`` now also depends on
+``ENABLE``, launched on ``clk_cfg``. Against the west budget of 450 ps it has
++103.8 ps of setup slack at SS and +384.8 ps at FF, and the queue's
+registers take the same signal with +239.2 ps at SS, on the flow's extracted
+wires (``build/compact_eco/flow/6_final.log``). The old path from the queue's
+ready and the reset capture to ``ing_ready`` loses about 99 ps at SS to the
+spare cells and their wires and keeps +195.0 ps.
+
+Erratum of releases 1.0 to 1.4: a command offered in the ``clk_core`` cycle
+after the edge that takes a write of 0 to ``ENABLE`` is accepted if the
+queue had room, as the interface states in its section on the queue. A
+top that writes 0 to close the port must allow for that command with those
+releases.
+
+Two of the part's 496 spare cells are in use, ``spare_4_5_inv_0`` and
+``spare_4_5_nor2_0``. The other 494 are left, in all 31 groups, with their
+inputs tied and their outputs open. Release 1.5's list, generated from the
+changed layout by ``make compact-eco-spare-list``, marks the two in use:
+
+.. include:: compact_eco_spare_cells.rst

@@ -217,3 +217,12 @@ trials ``scan1`` and ``bal1`` to ``bal6`` share the record
      - 18 (0 short of tracks)
      - 0
      - 5,620
+   * - ``compact-eco-1.5``
+     - f9274c9
+     - change order on the routed compact database, GDS and full sign-off
+     - +87.6
+     - 0
+     - +19.2
+     - 0 (five nets routed alone, every other net held)
+     - 0
+     - 5,620

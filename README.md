@@ -10,13 +10,45 @@ and sends rate updates to the transmit pacer. The block is one flat level,
 and eight SRAM macros. It comes in two speed grades, 900 MHz (releases 1.0
 and 1.1) and 1.0 GHz (release 1.2), as a low-power 900 MHz part with
 gated SRAM clocks and spare cells (release 1.3), and as that part in a
-smaller outline (release 1.4). Releases 1.0 to 1.3 drop into the same place
-at the top, and release 1.4 into a smaller one. Being flat, its flat timing
-is the level's own timing.
+smaller outline (release 1.4). Release 1.5 is release 1.4 with one
+metal-only change that closes the ingress port at the edge that clears
+`ENABLE`. Releases 1.0 to 1.3 drop into the same place at the top, and
+releases 1.4 and 1.5 into a smaller one. Being flat, its flat timing is the
+level's own timing.
 
-![routed layout of the compact part](runs/compact-1.4/routed.png)
+![routed layout of the compact part, release 1.5](runs/compact-eco-1.5/routed.png)
 
 ## Status
+
+Release 1.5 is a metal-only change order on release 1.4's routed database,
+described in [doc/compact_eco.rst](doc/compact_eco.rst). In releases 1.0 to
+1.4, `ing_ready` stayed high in the `clk_core` cycle after the `clk_cfg` edge
+that takes a write of 0 to `ENABLE`, so one more command could be accepted
+(review row N1; an erratum in the interface). In release 1.5 the port is
+open only while the registered ready is high, the reset capture is low and
+`ENABLE` is 1 (`compact_eco/rtl.patch` on a copy in `build/compact_eco/src`).
+On the layout two spare cells of group 4_5, an inverter and a NOR2, gate the
+old port signal with the `CONTROL` register's QN output. Five nets are
+rerouted on M2 to M5 in a session in which every other net is held as
+special wiring, and their wiring is spliced into the edited DEF
+(`make compact-eco-layout` in `build/compact_eco/flow`). No cell is added,
+removed, moved or resized, fill included, and V5, M6, V6 and M7 are
+unchanged. The testbench's `registers` run now checks `ing_ready` and every
+handshake at every edge round 48 writes of `CONTROL` and register resets
+under traffic (`compact_eco/bench.patch`); it fails on release 1.4's RTL and
+on release 1.4's final netlist in gate-level simulation. Its figures are in
+the first table below.
+
+Release 1.5's sign-off: the first whole run of
+`signoff/dce_compact_eco.toml --record` (run `compact-eco-1.5`, commit
+f9274c9) passed 30 checks and failed `faults` on one item, the power fault,
+whose own command had left out `frozen`, so that the change's goals had no
+figures in the clean copy; the configuration was corrected in commit
+a0556fb and the fault check then passed 5 of 5 (`--only faults`). The
+equivalence job, the spare-cell check with its cases, the testbench case,
+both gate-level runs and every own check with its case passed on the same
+layout. Release 1.5 is not yet signed off: the release run of every
+configuration from a fresh clone has not been made at this commit.
 
 Release 1.4 is the compact part, described in
 [doc/compact.rst](doc/compact.rst): release 1.3's low-power design (same RTL,
@@ -122,6 +154,43 @@ the 900 MHz DEFs rebuilt after that change are identical to those before.
 The 900 MHz figures below come from run `eco-1.1` and its own checks. The
 outline is fixed for both grades: a die of 206.496 x 129.060 um
 (26,650.4 um2) around a core of 202.176 x 124.740 um (25,219.4 um2).
+
+### Compact 900 MHz, release 1.5
+
+The figures below come from run `compact-eco-1.5` (commit f9274c9) and its
+own checks on the same layout; the path figures of the flow come from
+`build/compact_eco/flow/6_final.log`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Cells added, removed, moved, resized by the change | 0 each | 0, 0, 0, 0 | compact-eco-1.5 |
+| Nets rerouted by the change | <= 5 | 5 | compact-eco-1.5 |
+| Frozen cells and fill, ports, pins, pin order, outline, clock tree against release 1.4 | no change | no change | compact-eco-1.5 |
+| Held masks V5, M6, V6, M7 | no change | no change | compact-eco-1.5 |
+| Setup at SS, 5% OCV, both modes | >= 0 | +87.6 ps (release 1.4: +87.6) | compact-eco-1.5 |
+| Hold at SS and FF | >= 0 | +19.2 ps (FF) | compact-eco-1.5 |
+| Hold at the 848 macro input pins, FF | >= 0 | +23.3 ps | compact-eco-1.5 |
+| `ing_ready` against the west budget, setup at SS and FF | >= 0 | +153.9 ps and +410.9 ps, from the `CONTROL` register (release 1.4: +323.0 ps at SS, from the reset capture) | compact-eco-1.5 |
+| `ing_ready` hold at SS and FF | >= 0 | +295.9 ps and +141.1 ps | compact-eco-1.5 |
+| `CONTROL` into the queue's registers, setup and hold (flow, extracted) | >= 0 | +239.2 ps at SS, +142.2 ps at FF | compact-eco-1.5 |
+| Slew, capacitance, fanout | Liberty and SDC | no miss | compact-eco-1.5 |
+| Power in the workload, TT (estimate) | <= 38.0 mW | 35.41 mW | compact-eco-1.5 |
+| Static IR drop | <= 3% | 0.65% | compact-eco-1.5 |
+| Throughput, latency | >= 450 M/s; <= 14 cycles, no spread | 450.05 M/s; 13 cycles, spread 0 | compact-eco-1.5 |
+| Shapes on M8, M9, V7, V8 | none | none (routing check, own GDS check) | compact-eco-1.5 |
+| Die area, aspect | 20,575 to 20,576 um2, 1.59 to 1.61 | 20,575.3 um2, 1.600 | compact-eco-1.5 |
+| Faults caught | every `[[fault]]` | 4 of 5 in the whole run, 5 of 5 after the power fault's command was corrected | compact-eco-1.5 |
+| Coverage, lines and branches | >= 90% | 100% and 100% | compact-eco-1.5 |
+| Mutants, all and control | >= 85%, >= 70% | 100%, 90% | compact-eco-1.5 |
+| Equivalence of the final netlist with the patched RTL | proof | proved (`make compact-eco-equivalence`) | compact-eco-1.5 |
+| Spare cells in use, all others tied and open | the listed two | 2 in use, 494 tied and open | own check, compact-eco-1.5 |
+| Release 1.4's final netlist, registers run | fails at W + 1 | 42 failures, all at W + 1 | gate-level run, compact-eco-1.5 |
+| Release 1.5's final netlist, registers run | passes | passes | gate-level run, compact-eco-1.5 |
+| Clock insertion, mean and skew, `clk_core` SS and FF | release 1.4's | 211.1 ps and 43.2 ps; 122.0 ps and 26.1 ps | own figures, compact-eco-1.5 |
+| Clock insertion, mean and skew, `clk_cfg` SS and FF | release 1.4's | 216.6 ps and 4.2 ps; 123.8 ps and 5.5 ps | own figures, compact-eco-1.5 |
+| SLVT share, straps on M6 and M7, gated flip-flops | <= 28%; <= 25% each; >= 85% | 4.76%; 7.11% and 6.35%; 98.9% | own checks, compact-eco-1.5 |
+| Scan chains, four-state reset | 8, no unknown output | 8 of 8, 0 unknown | own checks, compact-eco-1.5 |
+| Cells | at most 52,000 | 28,478 in sign-off's synthesis (patched RTL with the spare cells) | compact-eco-1.5 |
 
 ### Compact 900 MHz, release 1.4
 
@@ -247,6 +316,25 @@ anew, the netlist that its `equiv` check compares with, not the layout.
 | Cells | at most 52,000 | 25,628 synthesized, 28,181 with the spare cells after placement | lp-1.3 |
 
 Open items and known weaknesses:
+- Release 1.5: DRC ran on four draws of 46 of the die's 228 windows
+  (default and `--seed` 2 to 4), with no violation; undrawn windows were not
+  checked, and whether the change lay in a drawn window is not known. The
+  router's own rule check covered the whole layout. The testbench's write of `CONTROL` can
+  only be taken at a `clk_cfg` edge, so W is always the second edge of a
+  slot; the registers run varies the commands offered against W instead. It
+  does not write `CONTROL` at the edge of a register reset or during an
+  engine reset, and the other runs still skip eight cycles round a write.
+  A reset of the registers returns `ENABLE` to 1 at the first `clk_cfg` edge
+  after it begins, while the reset goes on; the interface now says so.
+- Release 1.5: the gate takes the `CONTROL` register's QN net, because the
+  net after its inverter runs on M6 and M7. The old path from the queue's
+  ready and the reset capture to `ing_ready` lost about 99 ps at SS to the
+  two spare cells and their wires (+195.0 ps left on the flow's extraction).
+  The own spare-cell check's allowance wants every input of a listed cell
+  off the ties, so an AO22 used with one pair tied low, which the plan also
+  allows, would fail it. Sign-off's `rtl` check leaves 35 of 23,090 compare
+  points to random runs; its `equiv` check and the equivalence job are
+  proofs.
 - Compact part: global route left 18 gcell edges over the router's quarter
   reserve on M6 over way 1's pin edge (read data of ways 0 to 2 crossing
   way 1), none short of tracks; detailed routing was clean. A region that
@@ -347,16 +435,19 @@ parts' ranges must fail it), the spare-cell check with its cases on the
 placed DEF, the two directed runs and their case, and sign-off's early check
 on the placed DEF; its function checks are release 1.3's, on the same RTL.
 Its pins come from release 1.3's final layout, which CI also builds.
-`make ci` runs these as three streams side by
-side (function checks, layouts, early checks), sign-off's checks with six
-jobs; a stream that rebuilds a source folder waits until the function checks
-that read it have ended. `make g1-ci` and `make lp-ci` run one part's set in
+For release 1.5 it runs sign-off's function checks with mutants on the
+change's patched copy, since its RTL differs from release 1.4's, and the
+testbench case on release 1.4's RTL (`make compact-eco-ci-function`).
+`make ci` runs these as four streams side by side (function checks, the
+change order's function checks, layouts, early checks), sign-off's checks
+with six jobs; a stream that rebuilds a source folder waits until the
+function checks that read it have ended. `make g1-ci` and `make lp-ci` run one part's set in
 sequence.
 
 | Command | What it does |
 |---|---|
 | `make` | the layout to GDS, with pictures after placement, tree and routing |
-| `make signoff` | rebuilds the level to GDS, applies the change order, builds the views, runs `signoff run` on `signoff/dce.toml` and `signoff/dce_eco.toml`, the change's equivalence job and the own checks on the change's layout, then the 1.0 GHz grade's (`make g1-signoff`), the low-power part's (`make lp-signoff`) and the compact part's (`make compact-signoff`) |
+| `make signoff` | rebuilds every layout to GDS with its views, then runs two streams side by side: `signoff run` on `signoff/dce.toml` and `signoff/dce_eco.toml`, the change's equivalence job, the own checks on the change's layout and the 1.0 GHz grade's (`make g1-signoff`); and the low-power part's (`make lp-signoff`), the compact part's (`make compact-signoff`) and release 1.5's (`make compact-eco-signoff`) |
 | `make g1`, `make g1-views` | the 1.0 GHz grade to GDS in `build/g1/flow`, and its hand-off views in `build/g1/views` |
 | `make g1-signoff` | `signoff run signoff/dce_1g.toml`, the insertion check, the timer tick run with their cases, and the own checks on the grade's layout |
 | `make g1-trial` | release 1.1's layout timed under the grade's constraints |
@@ -366,13 +457,16 @@ sequence.
 | `make compact`, `make compact-views` | the compact part to GDS in `build/compact/flow`, and its hand-off views in `build/compact/views` |
 | `make compact-signoff` | `signoff run signoff/dce_compact.toml`, the floorplan check's released-ranges case, the gate enable proof, the spare-cell check with their cases, and the own checks with the clock figures on the part's layout |
 | `make compact-spare-list` | the part's spare-cell list (`doc/compact_spare_cells.rst`), from its final layout |
+| `make compact-eco`, `make compact-eco-views` | release 1.5: the change order on the compact part's routed database in `build/compact_eco/flow`, with GDS and pictures, and its hand-off views in `build/compact_eco/views` |
+| `make compact-eco-signoff` | `signoff run signoff/dce_compact_eco.toml`, the equivalence job, the spare-cell check with the cells in use and its cases, the testbench case on release 1.4's RTL, the registers run on release 1.4's and 1.5's final netlists, and the own checks with the clock figures |
+| `make compact-eco-spare-list` | release 1.5's spare-cell list (`doc/compact_eco_spare_cells.rst`), marking the cells in use |
 | `make directed`, `make directed-case` | the directed runs of the parameter sample points and of a refused setup, and the case that moves the stale-rate sample one cycle |
 | `make eco`, `make eco-equivalence` | the change order on the routed 1.0 database, and its final netlist proved against the patched RTL |
 | `make own-eco` | the project's own checks on the change's layout |
 | `make ci` | the CI checks above |
 | `make own-checks`, `make own-cases` | the project's own checks, and each on its bad input |
 | `make views`, `make views-cases` | the hand-off views of the change's final layout, each checked, and each check on its bad input |
-| `tests/run_bench.sh` | the twelve testbench runs, built with Verilator as sign-off runs them |
+| `tests/run_bench.sh` | the twelve testbench runs of the released design, built with Verilator as sign-off runs them |
 
 Stages restart from their checkpoints and are redone only when their inputs'
 content changes. The project needs the machine's `signoff` command, which is
@@ -391,4 +485,6 @@ ASAP7 platform under `$FLOW_HOME`.
 - [doc/low_power.rst](doc/low_power.rst): the release 1.3 low-power part
 - [doc/compact.rst](doc/compact.rst): the release 1.4 compact part, with its plan and floorplan
 - [doc/compact_spare_cells.rst](doc/compact_spare_cells.rst): the compact part's spare-cell list, generated
+- [doc/compact_eco.rst](doc/compact_eco.rst): the release 1.5 change order on the compact part
+- [doc/compact_eco_spare_cells.rst](doc/compact_eco_spare_cells.rst): release 1.5's spare-cell list with the cells in use, generated
 - [runs/runs.rst](runs/runs.rst): the layout runs and their records
