@@ -226,3 +226,12 @@ trials ``scan1`` and ``bal1`` to ``bal6`` share the record
      - 0 (five nets routed alone, every other net held)
      - 0
      - 5,620
+   * - ``release-1.5``
+     - 5fa3722 (``v1.5``)
+     - six configurations, full sign-off in two streams, and --release of the change order, clean clones
+     - +87.6
+     - 0
+     - +19.2
+     - 0 (five nets routed alone)
+     - 0
+     - 5,620

@@ -47,8 +47,24 @@ figures in the clean copy; the configuration was corrected in commit
 a0556fb and the fault check then passed 5 of 5 (`--only faults`). The
 equivalence job, the spare-cell check with its cases, the testbench case,
 both gate-level runs and every own check with its case passed on the same
-layout. Release 1.5 is not yet signed off: the release run of every
-configuration from a fresh clone has not been made at this commit.
+layout. Release 1.5 is tag `v1.5` (commit 5fa3722): from a fresh clone of
+it beside the locked files, with an empty build folder and an empty HOME,
+`make signoff` gave SIGNOFF PASS for all six configurations (`dce`,
+`dce_eco`, `dce_1g`, `dce_lp`, `dce_compact`, `dce_compact_eco`) in
+12,029 s, with the two sign-off streams side by side, `lock` judged and
+`record` passed in each, and every own check, case, equivalence job,
+insertion check, tick run, gate enable proof, spare-cell check, duty run and
+gate-level run passed. `signoff run signoff/dce_compact_eco.toml --release`
+gave SIGNOFF PASS in 2,459 s on a second fresh clone with a copy of the
+first clone's build folder. The clone's final DEFs of releases 1.0 to
+1.4 are identical, by SHA-256, to release 1.4's, and release 1.5's to run
+`compact-eco-1.5`'s (run `release-1.5`). CI (`.ci/run`, empty HOME, fresh
+clone of 5fa3722) passed in 1,582 s while the release run's streams ran on
+the same machine, over the 20-minute aim; it was not timed alone.
+
+Release 1.5 is **signed off**. The figures of this status and of the
+release 1.5 table come from runs `compact-eco-1.5` and `release-1.5` at
+commit 5fa3722 and earlier commits named there.
 
 Release 1.4 is the compact part, described in
 [doc/compact.rst](doc/compact.rst): release 1.3's low-power design (same RTL,
