@@ -11,6 +11,8 @@ SIMULATE = poppy sim --threads 4
 export LAYOUT_HOOKS = tools/layout_hooks.tcl
 # steps of the layout tool that only the change orders call
 export LAYOUT_CHECKS = tools/routing_check.tcl
+# gcell edges over the router's reserve on the layers given, from its final congestion table
+RESERVE_CHECK = python3 tools/route_reserve.py
 
 # the tools that the flow and its checks call, all installed with the machine
 TOOLS := gatesyn laypnr eqcheck poppy verilator openroad yosys signoff tclsh
