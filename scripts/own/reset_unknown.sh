@@ -6,7 +6,8 @@ netlist=$1
 cells=$2
 build=$3
 here=$(dirname "$0")
-models=(tests/models/ICGx1_ASAP7_75t_R.v tests/models/ICGx8DC_ASAP7_75t_R.v tests/models/fakeram_256x128.v tests/models/fakeram_256x64.v)
+models=(tests/models/ICGx1_ASAP7_75t_R.v tests/models/ICGx8DC_ASAP7_75t_R.v tests/models/ICGx8DC_ASAP7_75t_SL.v
+    tests/models/fakeram_256x128.v tests/models/fakeram_256x64.v)
 
 fail() {
     echo "FIGURE unknown_control_outputs unknown"

@@ -7,7 +7,8 @@ chains=$2
 cells=$3
 build=$4
 here=$(dirname "$0")
-models=(tests/models/ICGx1_ASAP7_75t_R.v tests/models/ICGx8DC_ASAP7_75t_R.v tests/models/fakeram_256x128.v tests/models/fakeram_256x64.v)
+models=(tests/models/ICGx1_ASAP7_75t_R.v tests/models/ICGx8DC_ASAP7_75t_R.v tests/models/ICGx8DC_ASAP7_75t_SL.v
+    tests/models/fakeram_256x128.v tests/models/fakeram_256x64.v)
 
 fail() {
     echo "FIGURE scan_chains_passing 0/8"

@@ -1,0 +1,16 @@
+module ICGx8DC_ASAP7_75t_SL (
+  input CLK,
+  input ENA,
+  input SE,
+  output GCLK
+);
+
+  reg enable_latched;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latched <= ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
