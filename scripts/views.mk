@@ -78,7 +78,8 @@ $(eval $(call timing_view,ff,FF))
 # The hand-off constraints of a mode are its own, with the helper's reference pins resolved on the
 # final layout at SS, where the setup budgets bind. Each is checked in a fresh session on the
 # hand-off netlist and parasitics against the mode's own constraints on the final database. At FF
-# only hold is compared, because the helper picks another register there.
+# only hold between registers is compared, because the helper picks another register there, which
+# moves every port budget by the two registers' difference.
 handoff_corner = VIEW_CORNER=$(1) VIEW_LIBS="$($(1)_LIBS) $(MACRO_LIBS)" VIEW_SPEF=$(VIEWS)/dce.spef
 VIEW_SDC_func = $(SDC_FUNC)
 VIEW_SDC_shift = $(SDC_SHIFT)
@@ -86,8 +87,8 @@ project_slack = $(call handoff_corner,$(2)) VIEW_MODE=$(1) VIEW_SDC=$(VIEW_SDC_$
     VIEW_SLACK=$(VIEWS)/dce_$(1)_$(2).slack $(view_tool) scripts/views/project_slack.tcl
 check_handoff = $(call handoff_corner,$(2)) VIEW_MODE=$(1) VIEW_SDC=$(3) VIEW_NETLIST=$(VIEWS)/dce.v \
     VIEW_SLACK=$(VIEWS)/dce_$(1)_$(2).slack VIEW_COMPARE="$(4)" $(view_tool) scripts/views/check_handoff_sdc.tcl
-SS_COMPARED := setup hold input_setup input_hold output_setup output_hold
-FF_COMPARED := hold
+SS_COMPARED := setup hold register_setup register_hold input_setup input_hold output_setup output_hold
+FF_COMPARED := register_hold
 
 # the constraints of each mode as the build gives them, so that a part with other periods or
 # lines of its own hands off its own
