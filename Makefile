@@ -57,7 +57,7 @@ run = $(1) > $(BUILD)/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(2).log; $(call su
 .PHONY: all flow layout gds pictures stack check-stack check-stack-case synth floorplan place cts \
         route equivalence equivalence-placed equivalence-cases check-tools check-floorplan check-floorplan-case signoff signoff-early ci \
         picture clean-flow FORCE
-all: gds pictures eco g1 lp compact compact-eco
+all: gds pictures eco g1 lp compact compact-eco compact-power
 flow: $(BUILD)/3_3_repair.def
 layout: $(BUILD)/6_final.def
 gds: $(BUILD)/6_final.gds
@@ -103,6 +103,8 @@ export $(addprefix FLOW_,$(FLOW_SETTING_NAMES))
 FLOW_CHECK_SETTING_NAMES := FLOORPLAN_CHANNEL FLOORPLAN_UTILIZATION
 FLOW_STAGE_SETTINGS := $(foreach name,$(filter-out $(FLOW_CHECK_SETTING_NAMES),$(FLOW_SETTING_NAMES)),$(if $(FLOW_$(name)),FLOW_$(name)=$(FLOW_$(name))))
 LAYOUT_SETTINGS := $(LAYOUT) $(SS_LIBS) $(FF_LIBS) $(MACRO_LIBS) $(CELL_LEFS) $(MACRO_LEFS) $(PLACE_DONT_USE) $(FLOW_STAGE_SETTINGS)
+# a part may place with a script of its own
+PLACE_SCRIPT ?= flow/place.tcl
 define stage
 $$(STAMPS)/$(1): $$(STAMPS)/$(3) $$(STAMPS)/stack FORCE
 	$$(call stamp,$$(STAMPS)/$(3) $(2) $(5) $$(LOAD),$$(LAYOUT_SETTINGS))
@@ -114,7 +116,7 @@ endef
 $(eval $(call stage,2_1_floorplan,flow/floorplan.tcl,synth,$(BUILD)/1_synth.v))
 $(eval $(call stage,2_2_scan_swap,flow/scan_swap.tcl,2_1_floorplan,$(BUILD)/2_1_floorplan.odb))
 $(eval $(call stage,2_3_power,flow/power.tcl,2_2_scan_swap,$(BUILD)/2_2_scan_swap.odb))
-$(eval $(call stage,3_1_place,flow/place.tcl,2_3_power,$(BUILD)/2_3_power.odb,$(if $(FLOW_SPARE_PITCH),flow/spares.tcl)))
+$(eval $(call stage,3_1_place,$(PLACE_SCRIPT),2_3_power,$(BUILD)/2_3_power.odb,$(if $(FLOW_SPARE_PITCH),flow/spares.tcl)))
 $(eval $(call stage,3_2_scan_stitch,flow/scan_stitch.tcl,3_1_place,$(BUILD)/3_1_place.odb))
 $(eval $(call stage,3_3_repair,flow/repair.tcl,3_2_scan_stitch,$(BUILD)/3_2_scan_stitch.odb))
 $(eval $(call stage,4_1_cts,flow/cts.tcl,3_3_repair,$(BUILD)/3_3_repair.odb,flow/scan_enable.tcl))
@@ -197,44 +199,49 @@ $(eval $(call picture,cts,4_1_cts))
 $(eval $(call picture,routed,6_final))
 picture: pictures
 
-# Every layout and view is built first, one after the other. Then two streams run side by side,
-# each in sequence: the full sign-off of release 1.0 and of the change order on it, the change's
-# equivalence job, the own checks on the change's layout and the 1.0 GHz grade's sign-off; and
-# the low-power part's, the compact part's and the compact part's change order's. The streams
-# share no source folder, and any failing fails.
-.PHONY: signoff-layouts signoff-released signoff-parts
+# Every layout and view is built first, one after the other. Then four streams run side by side,
+# each in sequence and each sign-off run on four cores: the full sign-off of release 1.0 and of the
+# change order on it, the change's equivalence job and the own checks on the change's layout; the
+# 1.0 GHz grade's and the low-power part's; the compact part's and its change order's; and the
+# power recovery part's. The streams share no source folder, and any failing fails.
+SIGNOFF_JOBS ?= -j 4
+.PHONY: signoff-layouts signoff-released signoff-grades signoff-parts signoff-power
 signoff: gds eco views
 	$(MAKE) --no-print-directory signoff-layouts
-	$(MAKE) --no-print-directory -j 2 -k --output-sync=recurse signoff-released signoff-parts
-signoff-layouts: g1 g1-views lp lp-views compact compact-views compact-eco compact-eco-views
+	$(MAKE) --no-print-directory -j 4 -k --output-sync=recurse signoff-released signoff-grades signoff-parts signoff-power
+signoff-layouts: g1 g1-views lp lp-views compact compact-views compact-eco compact-eco-views compact-power compact-power-views
 signoff-released:
-	status=0; signoff run signoff/dce.toml || status=$$?; \
-	signoff run signoff/dce_eco.toml || status=$$?; \
+	status=0; signoff run $(SIGNOFF_JOBS) signoff/dce.toml || status=$$?; \
+	signoff run $(SIGNOFF_JOBS) signoff/dce_eco.toml || status=$$?; \
 	$(MAKE) eco-equivalence || status=1; \
 	$(MAKE) own-eco || status=1; \
-	$(MAKE) g1-signoff || status=1; \
+	exit $$status
+signoff-grades:
+	status=0; $(MAKE) g1-signoff || status=1; \
+	$(MAKE) lp-signoff || status=1; \
 	exit $$status
 signoff-parts:
-	status=0; $(MAKE) lp-signoff || status=1; \
-	$(MAKE) compact-signoff || status=1; \
+	status=0; $(MAKE) compact-signoff || status=1; \
 	$(MAKE) compact-eco-signoff || status=1; \
 	exit $$status
+signoff-power:
+	$(MAKE) compact-power-signoff
 
 # Continuous integration: sign-off's function checks of every configuration, the flow through
 # placement with its checks, the equivalence of the synthesized and the placed netlist with the
-# RTL (only a proof passes), and sign-off's early check on each placed DEF. It runs as four
-# streams side by side: the function checks, those of the change order on the compact part, the
-# layouts, and the early checks. A stream waits
+# RTL (only a proof passes), and sign-off's early check on each placed DEF. It runs as five
+# streams side by side: the function checks, those of the change order on the compact part, those
+# of the power recovery part with its proofs, the layouts, and the early checks. A stream waits
 # for the targets whose sources it rebuilds, so that no source folder is rewritten while another
 # stream reads it.
 CI_JOBS := 6
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-.PHONY: ci-streams ci-fn-eco ci-fn-g1 ci-fn-lp ci-fn-dce ci-lay-base ci-route-base ci-lay-g1 ci-lay-lp ci-fn-compact-eco \
+.PHONY: ci-streams ci-fn-eco ci-fn-g1 ci-fn-lp ci-fn-dce ci-lay-base ci-route-base ci-lay-g1 ci-lay-lp ci-fn-compact-eco ci-fn-compact-power \
         ci-early-base ci-early-g1 ci-early-lp ci-lay-compact ci-early-compact
 ci:
 	$(MAKE) --no-print-directory -j1 eco-source
-	$(MAKE) --no-print-directory -j 4 --output-sync=recurse ci-streams
-ci-streams: ci-fn-dce ci-early-base ci-early-g1 ci-early-lp ci-early-compact ci-fn-compact-eco
+	$(MAKE) --no-print-directory -j 5 --output-sync=recurse ci-streams
+ci-streams: ci-fn-dce ci-early-base ci-early-g1 ci-early-lp ci-early-compact ci-fn-compact-eco ci-fn-compact-power
 ci-fn-eco:
 	signoff run signoff/dce_eco.toml --only $(FUNCTION_CHECKS) -j $(CI_JOBS) --out build/signoff/ci.eco
 ci-fn-g1: ci-fn-eco
@@ -246,6 +253,9 @@ ci-fn-dce: ci-fn-lp
 # the change order's copy is a folder of its own, which no other stream rebuilds
 ci-fn-compact-eco:
 	$(MAKE) --no-print-directory -j1 compact-eco-ci-function CI_JOBS=$(CI_JOBS)
+# and so is the power recovery part's copy
+ci-fn-compact-power:
+	$(MAKE) --no-print-directory -j1 compact-power-ci-function CI_JOBS=$(CI_JOBS)
 ci-lay-base:
 	$(MAKE) --no-print-directory -j1 check-stack check-stack-case
 	$(MAKE) --no-print-directory -j1 flow check-floorplan check-floorplan-case
@@ -278,5 +288,6 @@ include grade/grade.mk
 include lp/lp.mk
 include compact/compact.mk
 include compact_eco/compact_eco.mk
+include compact_power/compact_power.mk
 include scripts/views.mk
 include tests/directed/directed.mk

@@ -87,7 +87,7 @@ compact-floorplan-case:
 # with the clock figures on its layout, each with its case where it has one
 .PHONY: compact-signoff
 compact-signoff: compact compact-views
-	status=0; signoff run signoff/dce_compact.toml || status=$$?; \
+	status=0; signoff run $(SIGNOFF_JOBS) signoff/dce_compact.toml || status=$$?; \
 	$(MAKE) --no-print-directory compact-floorplan-case || status=1; \
 	$(MAKE) --no-print-directory lp-gate-proof lp-gate-proof-case || status=1; \
 	$(MAKE) --no-print-directory compact-spares || status=1; \

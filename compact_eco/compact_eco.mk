@@ -129,7 +129,7 @@ compact-eco-figures: compact-eco
 # case where it has one
 .PHONY: compact-eco-signoff
 compact-eco-signoff: compact-eco compact-eco-views
-	status=0; signoff run signoff/dce_compact_eco.toml || status=$$?; \
+	status=0; signoff run $(SIGNOFF_JOBS) signoff/dce_compact_eco.toml || status=$$?; \
 	$(MAKE) --no-print-directory compact-eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory compact-eco-spares-check compact-eco-spares-case || status=1; \
 	$(MAKE) --no-print-directory compact-eco-bench-case || status=1; \

@@ -159,7 +159,7 @@ g1-ci-early:
 # the grade's sign-off, its drop-in insertion check and tick run with their cases, and the own
 # checks on its layout
 g1-signoff: g1 g1-views
-	status=0; signoff run signoff/dce_1g.toml || status=$$?; \
+	status=0; signoff run $(SIGNOFF_JOBS) signoff/dce_1g.toml || status=$$?; \
 	$(MAKE) --no-print-directory g1-insertion g1-insertion-case || status=1; \
 	$(MAKE) --no-print-directory g1-tick g1-tick-case || status=1; \
 	$(MAKE) --no-print-directory own-g1 || status=1; \

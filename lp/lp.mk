@@ -128,7 +128,7 @@ lp-ci-early:
 # the part's sign-off, its drop-in insertion check, the gate enable proof, the spare-cell check
 # and the duty run, each with its case where it has one, and the own checks on its layout
 lp-signoff: lp lp-views
-	status=0; signoff run signoff/dce_lp.toml || status=$$?; \
+	status=0; signoff run $(SIGNOFF_JOBS) signoff/dce_lp.toml || status=$$?; \
 	$(MAKE) --no-print-directory lp-insertion lp-insertion-case || status=1; \
 	$(MAKE) --no-print-directory lp-gate-proof lp-gate-proof-case || status=1; \
 	$(MAKE) --no-print-directory lp-spares lp-spares-case || status=1; \
