@@ -18,7 +18,8 @@ function against the interface, and rows K1 to K5 from a review of the
 release 1.4 compact part. Rows N1 to N3 come from a second review of the
 released function against the interface, at limits, on errors and at mode
 changes, and rows M1 to M4 from a review of the release 1.5 change order
-that fixes N1. Each row gives the failing case,
+that fixes N1. Rows P1 to P6 come from a review of the release 1.6 power
+recovery of the compact part. Each row gives the failing case,
 its severity, the fix and the testbench run or layout run that shows the
 fix. Runs named here are the ``+test=`` runs of the testbench.
 
@@ -564,3 +565,74 @@ fix. Runs named here are the ``+test=`` runs of the testbench.
      - the ``registers`` run and its ``[[fault]]`` on release 1.4's RTL;
        42 of its 48 writes of 0 fail there, the six others find the queue
        full
+   * - P1
+     - The exact enable of a table way's SRAM gate depends on back-pointer
+       read data of the same cycle. With the standard-Vt ``ICGx8DC`` and its
+       clock 43 to 50 ps ahead of the macro's, it would land near zero slack
+       and become the part's worst path.
+     - serious
+     - The table wrappers take the super-low-Vt ``ICGx8DC``. The picked
+       entry's valid bit and way are decoded from each bank's read data and
+       selected by registers, the flip-flop terms are ORed first and the
+       lookup term joins last, and the last gate stands beside the SRAM
+       gate at the clock pin (release 1.6).
+     - the way-enable path group in run ``compact-power-trial`` (+204 ps at
+       SS on the global-route database) and in sign-off's timing of run
+       ``compact-power-1.6`` (+199.4 ps setup at SS, +79.1 ps hold at FF);
+       ``make compact-power-paths`` on the flow's extraction
+   * - P2
+     - A placement region that holds only the capture and forwarding cells
+       pushes the write multiplexers, SRAM gates, spare groups and hold
+       buffers out of the channels, and about 790 nets then cross a pair's
+       channel top against about 850 usable tracks.
+     - serious
+     - Not as the review proposed. Fixing the capture flip-flops at their
+       pins left 568 M6 edges over the reserve, and a region per way with
+       every way cell left 121, because the buses that every way takes
+       crossed over the middle ways at the read-data pins. Global placement
+       keeps each way's input cells (write and address multiplexers, SRAM
+       gate and enable) on its side of the channel and every other cell out
+       of the channels, and the capture and forwarding cells go to the
+       corridor above. The regions are removed after global placement. The
+       part's plan counts the channel's tracks.
+     - ``make compact-power-reserve`` (0 edges on M6 and M7) and its case on
+       release 1.4's global route (18 on M6); run ``compact-power-trial``
+       with the three placements
+   * - P3
+     - An RTL equivalence with the macros as black boxes and their clock
+       pins left out cannot see the new enable, which drives only the gate.
+     - serious
+     - Three proofs: the gate enable proof on a top that holds the
+       back-pointer and table units, a proof that each new enable implies
+       release 1.5's and its own chip enable, and the equivalence job with
+       every table gate's enable held at 1 in both RTLs.
+     - ``make compact-power-gate-proof``, ``compact-power-implies-proof`` and
+       ``compact-power-equivalence-rtl`` with their cases (walker term left
+       out; enable open in a slot's second cycle; enable open after a
+       teardown; one capture bit inverted)
+   * - P4
+     - The compact flow set no insertion target, and the drop-in insertion
+       check compared with release 1.1.
+     - moderate
+     - The tree settings are named (``TREE_CORE_LATENCY`` 241.9 ps and
+       ``TREE_CFG_LATENCY`` 250.5 ps on placement wires), and the check
+       measures release 1.5's layout (211.1 and 122.0 ps, 216.6 and
+       123.8 ps) beside the part's.
+     - ``make compact-power-insertion`` (largest difference 8.8 ps) and its
+       case, release 1.5's figures moved 11 ps away
+   * - P5
+     - A new synthesis and placement restitch the scan chains by location,
+       so the chains cannot be release 1.5's.
+     - low
+     - The part keeps eight chains with their ports and clocks, and the
+       integration notes say that the top generates its patterns again.
+     - the own scan shift check on the part (8 of 8)
+   * - P6
+     - A setup target that yields to the enable path when that path is the
+       worst leaves the share divider unbounded.
+     - low
+     - The target is on the divider's own worst path.
+     - sign-off's timing of run ``compact-power-1.6`` (+136.6 ps at SS on
+       ``u_share.third_remainder[11]``, release 1.5: +87.6 ps); ``make
+       compact-power-paths`` against release 1.5's figure on the flow's
+       extraction (+125.5 ps against +71.4 ps)

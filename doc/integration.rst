@@ -842,3 +842,61 @@ inputs tied and their outputs open. Release 1.5's list, generated from the
 changed layout by ``make compact-eco-spare-list``, marks the two in use:
 
 .. include:: compact_eco_spare_cells.rst
+
+Compact part with exact table-way clock gates, release 1.6
+----------------------------------------------------------
+
+Release 1.6 is release 1.5's function with each table way's SRAM clock gate
+opened by its exact chip enable, described in ``doc/compact_power.rst``. It
+is a drop-in for release 1.5: the outline, the pins and their shapes, the pin
+order, the registers and the port behaviour cycle for cycle are release
+1.5's, which sign-off's ``[frozen]`` table holds against release 1.5's final
+layout (``ports``, ``pins``, ``pin_order``, ``outline``). The part is
+synthesized and laid out again, so the cells, the clock tree and the
+spare-cell places are new. Its views are built by ``make
+compact-power-views`` into ``build/compact_power/views`` and committed in
+``views/compact_power/``. The figures below are the own clock figures on
+the final layouts (``make compact-power-figures``, ``make
+compact-eco-figures``) and the timing models' checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Release 1.6
+   * - mean ``clk_core`` insertion, SS and FF
+     - 211.1 ps, 122.0 ps
+     - 219.9 ps, 127.2 ps
+   * - mean ``clk_cfg`` insertion, SS and FF
+     - 216.6 ps, 123.8 ps
+     - 222.2 ps, 127.6 ps
+   * - ``clk_core`` skew, SS and FF
+     - 43.2 ps, 26.1 ps
+     - 37.1 ps, 25.9 ps
+   * - ``clk_cfg`` skew, SS and FF
+     - 4.2 ps, 5.5 ps
+     - 26.7 ps, 15.3 ps
+   * - timing models' ``clk_core`` and ``clk_cfg`` tree path, SS
+     - 235.1 ps, 221.3 ps
+     - 238.4 ps, 237.2 ps
+   * - timing models' minimum ``clk_cfg`` period, SS
+     - 655.9 ps
+     - 575.2 ps
+
+The mean insertion of each clock is within 8.8 ps of release 1.5's at SS and
+FF, so the top's tree needs no change (``make compact-power-insertion``).
+
+The scan chains keep their number (eight), their ports and their clocks, but
+a new synthesis and placement restitched them by location, so the top
+generates its test patterns again for release 1.6.
+
+The power of the part and of each group and macro is in the run record
+``compact-power-1.6``. The table ways' gates open in 38.1% to 43.5% of the
+workload's cycles, exactly as their chip enables, against 60.8% to 64.3% in
+release 1.5 (``make compact-power-duty``).
+
+The part holds 496 spare cells in 31 groups on release 1.4's grid, pitch,
+mix and group names, all free. Their places are new:
+
+.. include:: compact_power_spare_cells.rst

@@ -235,3 +235,21 @@ trials ``scan1`` and ``bal1`` to ``bal6`` share the record
      - 0 (five nets routed alone)
      - 0
      - 5,620
+   * - ``compact-power-trial``
+     - b82b427 (third pass)
+     - global route, three placements of the table ways' cells
+     - +36.6, +57.5, +82.2
+     - 0
+     - +16.9, +16.5, +16.4
+     - 689, 184, 0 (0 short of tracks)
+     - not routed
+     - 5,562 (third pass, sign-off)
+   * - ``compact-power-1.6``
+     - b82b427
+     - GDS and full sign-off (faults 4 of 5, no record row)
+     - +95.1
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 5,562

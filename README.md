@@ -12,13 +12,43 @@ and 1.1) and 1.0 GHz (release 1.2), as a low-power 900 MHz part with
 gated SRAM clocks and spare cells (release 1.3), and as that part in a
 smaller outline (release 1.4). Release 1.5 is release 1.4 with one
 metal-only change that closes the ingress port at the edge that clears
-`ENABLE`. Releases 1.0 to 1.3 drop into the same place at the top, and
-releases 1.4 and 1.5 into a smaller one. Being flat, its flat timing is the
+`ENABLE`. Release 1.6 is release 1.5's function with each table way's
+SRAM clock gate opened by its exact chip enable, laid out again in release
+1.5's place. Releases 1.0 to 1.3 drop into the same place at the top, and
+releases 1.4 to 1.6 into a smaller one. Being flat, its flat timing is the
 level's own timing.
 
-![routed layout of the compact part, release 1.5](runs/compact-eco-1.5/routed.png)
+![routed layout of the compact part, release 1.6](runs/compact-power-1.6/routed.png)
 
 ## Status
+
+Release 1.6 is the power recovery of the compact part, described in
+[doc/compact_power.rst](doc/compact_power.rst). Each table way's SRAM clock
+gate, now the super-low-Vt `ICGx8DC`, opens on the way's exact chip enable,
+decoded from the back-pointer banks' read data with the flip-flop terms ORed
+first (`compact_power/rtl.patch` on a copy in `build/compact_power/src`).
+The gates open in 38.1% to 43.5% of the workload's cycles, as their chip
+enables, against 60.8% to 64.3% in release 1.5. Three proofs bound the
+change, each with a failing case: the gate enable covers the chip enable on
+a top that holds both units, each enable implies release 1.5's and its own
+chip enable, and the RTL equals release 1.5's with every table gate held
+open. The part is laid out again in `build/compact_power/flow` in release
+1.5's outline, pins, grid and spare grid. Global placement keeps each way's
+input cells on its side of its channel and every other cell out of the
+channels, which leaves no gcell edge over the router's reserve on M6 or M7
+(release 1.4: 18). Keeping the capture and forwarding cells there as well,
+as the review proposed, left 121 such edges, and fixing the capture
+flip-flops at their pins left 568 (run `compact-power-trial`). Its figures
+are in the first table below.
+
+Release 1.6 is **not signed off**. The first whole run of
+`signoff/dce_compact_power.toml` (run `compact-power-1.6`, layout of commit
+b82b427) passed 30 checks, power 33.23 mW against the goal of 34.0, and
+failed `faults` (4 of 5: the directed runs' clean copy lacked the new clock
+gate's model, since added) and `record` (no row yet). A second whole run
+with `--record` was started and had not ended when this commit was made.
+`make signoff` of the seven configurations on a fresh clone, the `--release`
+run, the tag `v1.6` and CI timed alone were not run.
 
 Release 1.5 is a metal-only change order on release 1.4's routed database,
 described in [doc/compact_eco.rst](doc/compact_eco.rst). In releases 1.0 to
@@ -170,6 +200,32 @@ the 900 MHz DEFs rebuilt after that change are identical to those before.
 The 900 MHz figures below come from run `eco-1.1` and its own checks. The
 outline is fixed for both grades: a die of 206.496 x 129.060 um
 (26,650.4 um2) around a core of 202.176 x 124.740 um (25,219.4 um2).
+
+### Compact 900 MHz with exact table-way gates, release 1.6
+
+The figures below come from run `compact-power-1.6` (layout of commit
+b82b427), sign-off's timing tables of that run, and the own checks on the
+same layout.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Power in the workload, TT (estimate) | <= 34.0 mW | 33.23 mW (release 1.5: 35.41) | compact-power-1.6 |
+| Way-enable path group, setup at SS | >= +20 ps | +199.4 ps | compact-power-1.6 |
+| Way-enable path group, hold at FF | >= 0 | +79.1 ps | compact-power-1.6 |
+| Share divider's own worst path, setup at SS | >= +87.6 ps | +136.6 ps | compact-power-1.6 |
+| Setup at SS, 5% OCV, both modes | >= 0 | +95.1 ps | compact-power-1.6 |
+| Hold at SS and FF | >= 0 | +16.3 ps (FF) | compact-power-1.6 |
+| Hold at the 848 macro input pins, FF | >= 0 | within sign-off's `macros` and `slack` checks, passed; pin figure not read | compact-power-1.6 |
+| gcell edges over the router's reserve, M6 and M7 | 0 | 0 and 0 (release 1.4: 18 on M6) | compact-power-1.6 |
+| Mean insertion against release 1.5, SS and FF | within 10 ps | `clk_core` +8.8 and +5.2 ps, `clk_cfg` +5.6 and +3.8 ps | compact-power-1.6 |
+| Ports, pins, pin order, outline against release 1.5 | no change | no change (`frozen`) | compact-power-1.6 |
+| Static IR drop, SLVT share, straps on M6 and M7 | <= 3%; <= 28%; <= 25% each | passed (`ir`); 6.18%; 7.11% and 6.35% | compact-power-1.6 |
+| Shapes above M7 | none | none | compact-power-1.6 |
+| DRC | no class beyond a stock block's | one draw of 46 of 228 windows, clean | compact-power-1.6 |
+| Scan chains, four-state reset | 8, no unknown output | 8 of 8, 0 unknown | compact-power-1.6 |
+| Faults caught | every `[[fault]]` | 4 of 5 (the fifth's clean run could not elaborate, since fixed, not rerun) | compact-power-1.6 |
+| Coverage, mutants all and control | >= 90%; >= 85%, >= 70% | 100%; 96.7%, 90.0% | compact-power-1.6 |
+| Cells | at most 52,000 | 29,247 in sign-off's synthesis | compact-power-1.6 |
 
 ### Compact 900 MHz, release 1.5
 
@@ -422,6 +478,30 @@ Open items and known weaknesses:
   synthesis and the placed netlist are proved against the RTL by the
   project's equivalence job in CI, and sign-off's `rtl` check compares the
   final netlist with the RTL.
+- Release 1.6: the capture and forwarding cells of the table ways are not
+  on their way's side of the channel, as review row P2's fix asks; with
+  them there the route left 121 M6 edges over the reserve (run
+  `compact-power-trial`). Only the ways' input cells are kept there, and only
+  during global placement, so the hold buffers on the ways' inputs and the
+  spare groups are not grouped.
+- Release 1.6: the mean `clk_core` insertion at SS is 8.8 ps over release
+  1.5's, 1.2 ps inside the 10 ps bound, and the `clk_cfg` skew at SS is
+  26.7 ps against 4.2 ps.
+- Release 1.6: the cause of the share divider's 36 ps lost in release 1.4
+  and regained here was not shown; the path was read in both layouts, and
+  the placement of its cells was not compared.
+- Release 1.6: the part's path check (`make compact-power-paths`) reads the
+  flow's extraction, which gives the divider about 16 ps less than
+  sign-off's, so its divider bound is release 1.5's figure on the same
+  extraction (+71.4 ps), not +87.6 ps. The +87.6 ps target is read from
+  sign-off's timing tables.
+- Release 1.6: the hand-off constraint check now compares only
+  register-to-register hold at FF; the part's shift constraints read a scan
+  input's hold 1.04 ps lower than the project's at FF, because the
+  reference register there differs.
+- Release 1.6: the implication proof's case for an enable wider than the
+  chip enable shows that the proof fails, not which of its two bounds
+  failed.
 - The part's `clk_core` skew at SS is 52.2 ps against 36.6 ps in release 1.1,
   within the clock checks; the power fault runs sign-off's power check twice
   and takes about 10 minutes of the part's sign-off.
@@ -454,8 +534,11 @@ Its pins come from release 1.3's final layout, which CI also builds.
 For release 1.5 it runs sign-off's function checks with mutants on the
 change's patched copy, since its RTL differs from release 1.4's, and the
 testbench case on release 1.4's RTL (`make compact-eco-ci-function`).
-`make ci` runs these as four streams side by side (function checks, the
-change order's function checks, layouts, early checks), sign-off's checks
+For release 1.6 it runs sign-off's function checks with mutants on the
+part's copy and the three proofs with their cases (`make
+compact-power-ci-function`). `make ci` runs these as five streams side by
+side (function checks, the change order's function checks, release 1.6's
+function checks and proofs, layouts, early checks), sign-off's checks
 with six jobs; a stream that rebuilds a source folder waits until the
 function checks that read it have ended. `make g1-ci` and `make lp-ci` run one part's set in
 sequence.
@@ -463,7 +546,10 @@ sequence.
 | Command | What it does |
 |---|---|
 | `make` | the layout to GDS, with pictures after placement, tree and routing |
-| `make signoff` | rebuilds every layout to GDS with its views, then runs two streams side by side: `signoff run` on `signoff/dce.toml` and `signoff/dce_eco.toml`, the change's equivalence job, the own checks on the change's layout and the 1.0 GHz grade's (`make g1-signoff`); and the low-power part's (`make lp-signoff`), the compact part's (`make compact-signoff`) and release 1.5's (`make compact-eco-signoff`) |
+| `make signoff` | rebuilds every layout to GDS with its views, then runs four streams side by side, each sign-off run on four cores: `signoff run` on `signoff/dce.toml` and `signoff/dce_eco.toml`, the change's equivalence job and the own checks on the change's layout; the 1.0 GHz grade's (`make g1-signoff`) and the low-power part's (`make lp-signoff`); the compact part's (`make compact-signoff`) and release 1.5's (`make compact-eco-signoff`); and release 1.6's (`make compact-power-signoff`) |
+| `make compact-power`, `make compact-power-views` | release 1.6 to GDS in `build/compact_power/flow`, and its hand-off views in `build/compact_power/views` |
+| `make compact-power-signoff` | `signoff run signoff/dce_compact_power.toml`, the insertion check against release 1.5, the three proofs, the duty run, the reserve check, the enable and divider paths, the floorplan case, the spare-cell check and the own checks with the clock figures, each with its case |
+| `make compact-power-spare-list` | release 1.6's spare-cell list (`doc/compact_power_spare_cells.rst`) |
 | `make g1`, `make g1-views` | the 1.0 GHz grade to GDS in `build/g1/flow`, and its hand-off views in `build/g1/views` |
 | `make g1-signoff` | `signoff run signoff/dce_1g.toml`, the insertion check, the timer tick run with their cases, and the own checks on the grade's layout |
 | `make g1-trial` | release 1.1's layout timed under the grade's constraints |
@@ -503,4 +589,6 @@ ASAP7 platform under `$FLOW_HOME`.
 - [doc/compact_spare_cells.rst](doc/compact_spare_cells.rst): the compact part's spare-cell list, generated
 - [doc/compact_eco.rst](doc/compact_eco.rst): the release 1.5 change order on the compact part
 - [doc/compact_eco_spare_cells.rst](doc/compact_eco_spare_cells.rst): release 1.5's spare-cell list with the cells in use, generated
+- [doc/compact_power.rst](doc/compact_power.rst): the release 1.6 power recovery of the compact part
+- [doc/compact_power_spare_cells.rst](doc/compact_power_spare_cells.rst): release 1.6's spare-cell list, generated
 - [runs/runs.rst](runs/runs.rst): the layout runs and their records
