@@ -43,6 +43,12 @@ Paths read from sign-off's timing tables (``timing/func/SS/sta.tsv`` and
    divider SS +136.6 ps  u_share.second_triple[4] to u_share.third_remainder[11]
    hold FF    +16.3 ps   u_table.ways[2].capture_q[107] to u_table.command_hash_tag_q[33]/SI
 
+The 848 macro input pins, read from the timing tables of the second whole
+run on the same layout: the worst hold is +22.7 ps at FF
+(``u_bptr.banks[0]``, ``addr_in[7]``; release 1.5: +23.3 ps) and the worst
+setup into them +149.1 ps at SS (``u_table.ways[0]``, ``addr_in[1]``;
+release 1.5: +117.2 ps).
+
 The share divider's worst path in releases 1.4 and 1.5 ran from
 ``u_share.second_remainder[7]`` to ``u_share.third_remainder[11]`` at
 +87.6 ps and was the part's worst. In this layout the divider's worst path
@@ -51,6 +57,41 @@ The path was read in both layouts, but the placement of its cells was not
 compared, so the cause of the 36 ps lost in release 1.4 and regained here
 is not shown. The worst setup path is now a port budget path from
 ``ing_valid``. Hold at FF is 2.9 ps less than release 1.5's +19.2 ps.
+
+Power
+-----
+
+Power by macro and for the logic, from the power check's table of
+instances (``power/instances.tsv``) in the second whole run on the same
+layout, workload run, TT, with the specification's fixed 20.0 mW of the
+macros added as sign-off adds it. The split of the logic into clock tree,
+sequential and combinational groups was not read in this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.5 (run ``compact-eco-1.5``)
+     - Release 1.6
+   * - table ways, Liberty (four macros)
+     - about 6.8 mW (8.94 mW for all macros less the banks)
+     - 4.72 mW (1.18, 1.24, 1.17, 1.13)
+   * - back-pointer banks, Liberty (four macros)
+     - 2.14 mW
+     - 2.14 mW (0.80, 0.79, 0.39, 0.16)
+   * - macros' fixed figure
+     - 20.0 mW
+     - 20.0 mW
+   * - logic, leakage included
+     - 6.47 mW
+     - 6.37 mW, of which the four table-way gates 0.05 mW
+   * - total
+     - 35.41 mW
+     - 33.23 mW
+
+Release 1.5's bank figure is taken equal to release 1.6's, since their
+enables and activity are unchanged; its way figure is the rest of its macro
+total, so it is an estimate by difference.
 
 Against release 1.5
 -------------------

@@ -215,7 +215,7 @@ same layout.
 | Share divider's own worst path, setup at SS | >= +87.6 ps | +136.6 ps | compact-power-1.6 |
 | Setup at SS, 5% OCV, both modes | >= 0 | +95.1 ps | compact-power-1.6 |
 | Hold at SS and FF | >= 0 | +16.3 ps (FF) | compact-power-1.6 |
-| Hold at the 848 macro input pins, FF | >= 0 | within sign-off's `macros` and `slack` checks, passed; pin figure not read | compact-power-1.6 |
+| Hold at the 848 macro input pins, FF | >= 0 | +22.7 ps (`u_bptr.banks[0]` `addr_in[7]`; release 1.5: +23.3), setup into them +149.1 ps at SS (release 1.5: +117.2), from the timing tables of the second whole run on the same layout | compact-power-1.6 |
 | gcell edges over the router's reserve, M6 and M7 | 0 | 0 and 0 (release 1.4: 18 on M6) | compact-power-1.6 |
 | Mean insertion against release 1.5, SS and FF | within 10 ps | `clk_core` +8.8 and +5.2 ps, `clk_cfg` +5.6 and +3.8 ps | compact-power-1.6 |
 | Ports, pins, pin order, outline against release 1.5 | no change | no change (`frozen`) | compact-power-1.6 |
