@@ -48,7 +48,9 @@ failed `faults` (4 of 5: the directed runs' clean copy lacked the new clock
 gate's model, since added) and `record` (no row yet). A second whole run
 with `--record` was started and had not ended when this commit was made.
 `make signoff` of the seven configurations on a fresh clone, the `--release`
-run, the tag `v1.6` and CI timed alone were not run.
+run and the tag `v1.6` were not run. CI (`.ci/run`, empty HOME, fresh clone
+of 46b70e2) passed in 1,427 s, over the 20-minute aim, while the second
+sign-off run ran beside it; it was not timed alone.
 
 Release 1.5 is a metal-only change order on release 1.4's routed database,
 described in [doc/compact_eco.rst](doc/compact_eco.rst). In releases 1.0 to
