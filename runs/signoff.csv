@@ -61,6 +61,22 @@ dce_compact_eco,setup_slack_ns,0.087564
 dce_compact_eco,synth_cells,28478
 dce_compact_eco,timed_endpoints,31608
 dce_compact_eco,wire_length_um,292824
+dce_compact_power,bench_latency_cycles,13
+dce_compact_power,bench_throughput_meps,450.05
+dce_compact_power,cell_area_um2,5562.2
+dce_compact_power,core_area_um2,19320.2
+dce_compact_power,die_area_um2,20575.3
+dce_compact_power,die_aspect,1.6
+dce_compact_power,excepted_endpoints,0
+dce_compact_power,exceptions,5
+dce_compact_power,hold_slack_ns,0.016327
+dce_compact_power,latency_spread_cycles,0
+dce_compact_power,period_ns,1.111
+dce_compact_power,power_mw,33.2302
+dce_compact_power,setup_slack_ns,0.095097
+dce_compact_power,synth_cells,29247
+dce_compact_power,timed_endpoints,31613
+dce_compact_power,wire_length_um,311344
 dce_eco,bench_latency_cycles,13
 dce_eco,bench_throughput_meps,450.05
 dce_eco,cell_area_um2,5417.42
