@@ -26,6 +26,44 @@ directed runs pass on the part's copy. ``record`` failed because
    figures: bench_throughput_meps=450.05 bench_latency_cycles=13 synth_cells=29247 die_area_um2=20575 core_area_um2=19320 cell_area_um2=5562.2 wire_length_um=3.1134e+05 power_mw=33.23 period_ns=1.111 setup_slack_ns=0.095097 hold_slack_ns=0.016327 ...
    SIGNOFF FAIL dce_compact_power (not signed off): 30 passed; failed: faults, record; not applicable: antenna, levels
 
+Second whole run
+----------------
+
+``signoff run -j 4 signoff/dce_compact_power.toml --record`` on commit
+e5ddeec (the same layout; the directed runs' model list fixed in b82b427)
+gave SIGNOFF PASS in 3,875 s: 31 checks passed, ``antenna`` and ``levels``
+not applicable, and ``record`` wrote the part's first 16 figures to
+``runs/signoff.csv`` (commit bcb237e)::
+
+   PASS  frozen       4 of 4 items passed, 236 s
+   PASS  slack        36 of 36 items passed, 1521 s
+   PASS  power        4 of 4 items passed, 1519 s
+   PASS  gatesim      24 of 24 items passed, 2201 s
+   PASS  drc          3 of 3 items passed, 2506 s
+   PASS  mutants      2 of 2 items passed, 2587 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  faults       5 of 5 items passed, 1279 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=33.23 period_ns=1.111 setup_slack_ns=0.095097 hold_slack_ns=0.016327 timed_endpoints=31613 ...
+   SIGNOFF PASS dce_compact_power: 31 passed; not applicable: antenna, levels, record
+
+Its figures equal the first run's. The mutant check's one survivor of all
+mutants is ``~previous_teardown`` stuck at 1 in way 0's late enable
+(``dce_table.v`` line 205 of the part's copy): a gate that also opens on a
+lookup after a teardown of the same queue pair changes no port, so the
+bench cannot see it. The same change, made in all four ways, is the case
+``tests/cases/compact_power/teardown_enable.patch``, on which the proof
+that each enable implies its chip enable fails (``make
+compact-power-exact-proof-case``); the single-way mutant itself was not run
+through that proof. Of the control mutants, the capture gate's enable stuck
+at 1 (line 274) and ``s_axi_wvalid`` stuck at 1 in the register unit's
+write accept survive; neither was given a new test.
+
+Three more DRC draws on the same layout (``signoff run -j 4
+signoff/dce_compact_power.toml --only drc --seed N`` for N = 2 to 4, each
+with its own ``--out``) passed, each on 46 of the 228 windows, with 23,028,
+23,919 and 24,762 markers in the 13 rules that stock blocks break too.
+
 The flow's own summary of the same layout::
 
    3_3_repair: wns 0.0 tns 0.0 hold 24.7 area 13382.1
@@ -53,9 +91,23 @@ The share divider's worst path in releases 1.4 and 1.5 ran from
 ``u_share.second_remainder[7]`` to ``u_share.third_remainder[11]`` at
 +87.6 ps and was the part's worst. In this layout the divider's worst path
 ends on the same register at +136.6 ps, from ``u_share.second_triple[4]``.
-The path was read in both layouts, but the placement of its cells was not
-compared, so the cause of the 36 ps lost in release 1.4 and regained here
-is not shown. The worst setup path is now a port budget path from
+The two worst paths, read in full on the flow's extraction at SS by
+``make compact-power-paths`` (``paths_base_ss.rpt`` and ``paths_ss.rpt`` in
+``build/compact_power/checks``; +71.4 and +125.5 ps there), differ as
+follows. The data path is 974.3 ps in release 1.5 and 926.2 ps here
+(48.1 ps less); the capture register's clock arrives 41.3 ps before the
+launch register's in release 1.5 and 32.6 ps before here (8.7 ps less), and
+the setup time is 3.1 ps longer here. After the launch register, release
+1.5's path runs through 22 cells, ten of them full adders (466.9 ps, output
+slews 44 to 83 ps), and this one through 26, eight of them full adders
+(308.0 ps, 49 to 79 ps). The cells before the adders are not the same
+cells: the share unit's RTL is unchanged, but this netlist was synthesized
+again from the patched RTL and release 1.5's is release 1.4's, and the two
+mappings of the divider's first stages differ. The gain is therefore not
+one placement with shorter wires; how much of the 48 ps comes from the
+mapping and how much from the wires was not separated, and release 1.3's
+path, from which the 36 ps were lost, was not read.
+The worst setup path is now a port budget path from
 ``ing_valid``. Hold at FF is 2.9 ps less than release 1.5's +19.2 ps.
 
 Power
@@ -160,10 +212,10 @@ group. The three proofs, the duty run and their cases passed
 (``compact-power-gate-proof``, ``-implies-proof``, ``-exact-proof-case``,
 ``-equivalence-rtl``, ``-duty``).
 
-DRC ran on 46 of the die's 228 windows in the default draw, with 26,268
-markers in the 13 rules that stock blocks break too, not judged. No other
-draw was run, and the windows that the draw did not take were not checked.
+DRC ran on four draws of 46 of the die's 228 windows (the default draw,
+with 26,268 markers in the 13 rules that stock blocks break too, not judged,
+and ``--seed`` 2 to 4 in the second run's section). The report does not say
+which windows a draw took; the windows that no draw took were not checked.
 
-Not run in this session: a second whole run with ``--record`` to
-completion, the fault check after the directed runs' fix, and ``make
-signoff`` on a fresh clone. The layout picture is ``routed.png``.
+Not run for this record: ``make signoff`` on a fresh clone (see run
+``release-1.6``). The layout picture is ``routed.png``.

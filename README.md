@@ -41,16 +41,18 @@ as the review proposed, left 121 such edges, and fixing the capture
 flip-flops at their pins left 568 (run `compact-power-trial`). Its figures
 are in the first table below.
 
-Release 1.6 is **not signed off**. The first whole run of
-`signoff/dce_compact_power.toml` (run `compact-power-1.6`, layout of commit
-b82b427) passed 30 checks, power 33.23 mW against the goal of 34.0, and
-failed `faults` (4 of 5: the directed runs' clean copy lacked the new clock
-gate's model, since added) and `record` (no row yet). A second whole run
-with `--record` was started and had not ended when this commit was made.
-`make signoff` of the seven configurations on a fresh clone, the `--release`
-run and the tag `v1.6` were not run. CI (`.ci/run`, empty HOME, fresh clone
-of 46b70e2) passed in 1,427 s, over the 20-minute aim, while the second
-sign-off run ran beside it; it was not timed alone.
+The part's configuration passes: the second whole run of
+`signoff run -j 4 signoff/dce_compact_power.toml --record` (run
+`compact-power-1.6`, commit e5ddeec, the layout of commit b82b427) gave
+SIGNOFF PASS in 3,875 s, 31 checks passed with the five faults caught, and
+wrote the part's row of figures to `runs/signoff.csv`. The first whole run
+on the same layout had failed `faults` (4 of 5: the directed runs' clean
+copy lacked the new clock gate's model, fixed in b82b427) and `record` (no
+row yet). Three more DRC draws (`--seed` 2 to 4) passed. `make signoff` of
+the seven configurations on a fresh clone, the `--release` run and the tag
+`v1.6` had not ended when this commit was made, so release 1.6 is **not yet
+released**. CI (`.ci/run`, empty HOME, clean checkout of e5ddeec) passed in
+1,105 s.
 
 Release 1.5 is a metal-only change order on release 1.4's routed database,
 described in [doc/compact_eco.rst](doc/compact_eco.rst). In releases 1.0 to
@@ -206,7 +208,8 @@ outline is fixed for both grades: a die of 206.496 x 129.060 um
 ### Compact 900 MHz with exact table-way gates, release 1.6
 
 The figures below come from run `compact-power-1.6` (layout of commit
-b82b427), sign-off's timing tables of that run, and the own checks on the
+b82b427; the second whole run, at commit e5ddeec, gave the same sign-off
+figures), sign-off's timing tables of that run, and the own checks on the
 same layout.
 
 | Target | Limit | Measured | Run |
@@ -223,9 +226,9 @@ same layout.
 | Ports, pins, pin order, outline against release 1.5 | no change | no change (`frozen`) | compact-power-1.6 |
 | Static IR drop, SLVT share, straps on M6 and M7 | <= 3%; <= 28%; <= 25% each | passed (`ir`); 6.18%; 7.11% and 6.35% | compact-power-1.6 |
 | Shapes above M7 | none | none | compact-power-1.6 |
-| DRC | no class beyond a stock block's | one draw of 46 of 228 windows, clean | compact-power-1.6 |
+| DRC | no class beyond a stock block's, four draws | four draws of 46 of 228 windows (default, `--seed` 2 to 4), clean | compact-power-1.6 |
 | Scan chains, four-state reset | 8, no unknown output | 8 of 8, 0 unknown | compact-power-1.6 |
-| Faults caught | every `[[fault]]` | 4 of 5 (the fifth's clean run could not elaborate, since fixed, not rerun) | compact-power-1.6 |
+| Faults caught | every `[[fault]]` | 5 of 5 (second whole run; 4 of 5 in the first, whose clean copy lacked the gate's model) | compact-power-1.6 |
 | Coverage, mutants all and control | >= 90%; >= 85%, >= 70% | 100%; 96.7%, 90.0% | compact-power-1.6 |
 | Cells | at most 52,000 | 29,247 in sign-off's synthesis | compact-power-1.6 |
 
@@ -489,9 +492,20 @@ Open items and known weaknesses:
 - Release 1.6: the mean `clk_core` insertion at SS is 8.8 ps over release
   1.5's, 1.2 ps inside the 10 ps bound, and the `clk_cfg` skew at SS is
   26.7 ps against 4.2 ps.
-- Release 1.6: the cause of the share divider's 36 ps lost in release 1.4
-  and regained here was not shown; the path was read in both layouts, and
-  the placement of its cells was not compared.
+- Release 1.6: the share divider's worst path gains 48.1 ps of data path
+  and 8.7 ps of clock over release 1.5's, through differently mapped first
+  stages (the netlist was synthesized again) and two fewer full adders in
+  its ripple; how much comes from the mapping and how much from the wires
+  was not separated, and release 1.3's path was not read
+  (`runs/compact-power-1.6`).
+- Release 1.6: sign-off's mutant check leaves one survivor of all mutants
+  on the part's RTL, a late-enable term stuck at 1 in way 0 that widens the
+  gate after a teardown; the bench cannot see it at the ports, and the
+  implication proof's case makes the same change in all four ways, not the
+  single-way mutant. Control survivors: the capture gate's enable stuck at 1
+  and `s_axi_wvalid` stuck at 1 in the register unit's write accept.
+- Release 1.6: DRC ran on four draws of 46 of 228 windows (default and
+  `--seed` 2 to 4), with no violation; undrawn windows were not checked.
 - Release 1.6: the part's path check (`make compact-power-paths`) reads the
   flow's extraction, which gives the divider about 16 ps less than
   sign-off's, so its divider bound is release 1.5's figure on the same
