@@ -173,3 +173,13 @@ compact-power-views-update: compact-power-views
 	mkdir -p views/compact_power
 	cp $(CPOW_VIEWS)/dce.lef $(CPOW_VIEWS)/dce_ss.lib $(CPOW_VIEWS)/dce_tt.lib $(CPOW_VIEWS)/dce_ff.lib \
 	    $(CPOW_VIEWS)/dce_func.sdc $(CPOW_VIEWS)/dce_shift.sdc views/compact_power/
+
+# power by group (clock, sequential, combinational, macros) from the power check's table of
+# instances of release 1.5's and this part's last sign-off runs; the case has an unparsed figure
+.PHONY: compact-power-groups compact-power-groups-case
+compact-power-groups:
+	@for name in dce_compact_eco dce_compact_power; do echo "== $$name"; \
+	    python3 scripts/own/power_groups.py build/signoff/$$name/power/instances.tsv || exit 1; done
+compact-power-groups-case:
+	@if python3 scripts/own/power_groups.py tests/cases/power_groups/bad_number.tsv; then \
+	    echo "FAIL case bad_number passes"; exit 1; else echo "case bad_number fails as it should"; fi

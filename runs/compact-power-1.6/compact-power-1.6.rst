@@ -116,8 +116,7 @@ Power
 Power by macro and for the logic, from the power check's table of
 instances (``power/instances.tsv``) in the second whole run on the same
 layout, workload run, TT, with the specification's fixed 20.0 mW of the
-macros added as sign-off adds it. The split of the logic into clock tree,
-sequential and combinational groups was not read in this run.
+macros added as sign-off adds it.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +143,23 @@ sequential and combinational groups was not read in this run.
 Release 1.5's bank figure is taken equal to release 1.6's, since their
 enables and activity are unchanged; its way figure is the rest of its macro
 total, so it is an estimate by difference.
+
+The logic by group, from the same tables (``make compact-power-groups``,
+``scripts/own/power_groups.py``: clock is the ``ICG`` cells and the tree's
+``clkbuf_``/``clkload`` instances, sequential the flip-flops and latches,
+combinational every other cell; release 1.5's figures from the power table
+of a ``dce_compact_eco`` sign-off run on its unchanged layout in the working
+build folder)::
+
+   group          release 1.5   release 1.6
+   clock          1.53 mW       1.47 mW
+   sequential     2.22 mW       2.24 mW
+   combinational  2.73 mW       2.66 mW
+   macros         8.94 mW       6.86 mW   (Liberty, without the fixed 20.0 mW)
+   total          15.41 mW      13.23 mW
+
+The script fails on a table it cannot read (``make
+compact-power-groups-case``: an unparsed figure).
 
 Against release 1.5
 -------------------
