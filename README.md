@@ -566,6 +566,7 @@ sequence.
 | `make compact-power`, `make compact-power-views` | release 1.6 to GDS in `build/compact_power/flow`, and its hand-off views in `build/compact_power/views` |
 | `make compact-power-signoff` | `signoff run signoff/dce_compact_power.toml`, the insertion check against release 1.5, the three proofs, the duty run, the reserve check, the enable and divider paths, the floorplan case, the spare-cell check and the own checks with the clock figures, each with its case |
 | `make compact-power-spare-list` | release 1.6's spare-cell list (`doc/compact_power_spare_cells.rst`) |
+| `make compact-power-groups`, `make compact-power-groups-case` | power by group (clock, sequential, combinational, macros) from the last `dce_compact_eco` and `dce_compact_power` sign-off runs' tables of instances, and its case that fails |
 | `make g1`, `make g1-views` | the 1.0 GHz grade to GDS in `build/g1/flow`, and its hand-off views in `build/g1/views` |
 | `make g1-signoff` | `signoff run signoff/dce_1g.toml`, the insertion check, the timer tick run with their cases, and the own checks on the grade's layout |
 | `make g1-trial` | release 1.1's layout timed under the grade's constraints |
