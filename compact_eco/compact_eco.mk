@@ -7,11 +7,7 @@ CECO_PATCHES := $(LP_PATCHES) compact_eco/rtl.patch compact_eco/bench.patch
 .PHONY: compact-eco-source
 # the low-power part's patched copy with the change on top, and its design description
 compact-eco-source:
-	rm -rf $(CECO_SRC) && mkdir -p $(CECO_SRC)/tests
-	cp -r rtl $(CECO_SRC)/rtl
-	cp -r tests/bench $(CECO_SRC)/tests/bench
-	for patch in $(CECO_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(CECO_SRC) < $$patch || exit 1; done
-	python3 grade/design_json.py design.json $(CECO_SRC) 1111 2222 > $(CECO_SRC)/design.json
+	scripts/copy_source.sh $(CECO_SRC) 1111,2222 $(CECO_PATCHES)
 CECO_RTL = $(addprefix $(CECO_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 # The patched RTL synthesized again and taken through the part's floorplan and spare step, so that

@@ -7,21 +7,13 @@ CPOW_PATCHES := $(CECO_PATCHES) compact_power/rtl.patch
 .PHONY: compact-power-source
 # release 1.5's patched copy with the new enables on top, and its design description
 compact-power-source:
-	rm -rf $(CPOW_SRC) && mkdir -p $(CPOW_SRC)/tests
-	cp -r rtl $(CPOW_SRC)/rtl
-	cp -r tests/bench $(CPOW_SRC)/tests/bench
-	for patch in $(CPOW_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(CPOW_SRC) < $$patch || exit 1; done
-	python3 grade/design_json.py design.json $(CPOW_SRC) 1111 2222 > $(CPOW_SRC)/design.json
+	scripts/copy_source.sh $(CPOW_SRC) 1111,2222 $(CPOW_PATCHES)
 # release 1.5's patched copy of the part's own, which the proofs and the duty run compare with, so
 # that no other sign-off stream sees its source folder rewritten
 CPOW_BASE_SRC := $(CPOW)/base/src
 .PHONY: compact-power-base-source
 compact-power-base-source:
-	rm -rf $(CPOW_BASE_SRC) && mkdir -p $(CPOW_BASE_SRC)/tests
-	cp -r rtl $(CPOW_BASE_SRC)/rtl
-	cp -r tests/bench $(CPOW_BASE_SRC)/tests/bench
-	for patch in $(CECO_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(CPOW_BASE_SRC) < $$patch || exit 1; done
-	python3 grade/design_json.py design.json $(CPOW_BASE_SRC) 1111 2222 > $(CPOW_BASE_SRC)/design.json
+	scripts/copy_source.sh $(CPOW_BASE_SRC) 1111,2222 $(CECO_PATCHES)
 CPOW_RTL = $(addprefix $(CPOW_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 # The layout: release 1.5's outline, pins, grid and spare grid from the compact part's settings.

@@ -6,14 +6,7 @@ ECO_PATCHES := eco/rtl.patch eco/bench.patch
 .PHONY: eco-source
 # the 1.0 RTL and testbench, copied and patched, with a design description that names the copy
 eco-source:
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
-	cp -r rtl $(ECO_SRC)/rtl
-	cp -r tests/bench $(ECO_SRC)/tests/bench
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 -c 'import json, sys; d = json.load(open("design.json")); src = sys.argv[1]; \
-	    d["files"] = [src + "/" + f for f in d["files"]]; \
-	    d["bench"]["files"] = [src + "/" + f for f in d["bench"]["files"]]; \
-	    json.dump(d, open(src + "/design.json", "w"), indent=2)' $(ECO_SRC)
+	scripts/copy_source.sh $(ECO_SRC) names $(ECO_PATCHES)
 
 ECO_FLOW := $(ECO)/flow
 

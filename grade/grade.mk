@@ -15,11 +15,7 @@ include tests/grade/tick.mk
 
 # the 1.0 RTL and testbench, copied and patched, with a design description at the grade's clocks
 g1-source:
-	rm -rf $(G1_SRC) && mkdir -p $(G1_SRC)/tests
-	cp -r rtl $(G1_SRC)/rtl
-	cp -r tests/bench $(G1_SRC)/tests/bench
-	for patch in $(G1_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(G1_SRC) < $$patch || exit 1; done
-	python3 grade/design_json.py design.json $(G1_SRC) $(G1_CORE_PS) $(G1_CFG_PS) > $(G1_SRC)/design.json
+	scripts/copy_source.sh $(G1_SRC) $(G1_CORE_PS),$(G1_CFG_PS) $(G1_PATCHES)
 
 # The grade's constraints are the 900 MHz ones with the clock periods alone changed, so that
 # the port budgets, derates and modes cannot drift apart. The rule stops on a clock that it does

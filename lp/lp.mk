@@ -9,11 +9,7 @@ LP_PATCHES := $(ECO_PATCHES) lp/rtl.patch
 .PHONY: lp-source
 # the 1.0 RTL and testbench, copied and patched, with a design description at the 900 MHz clocks
 lp-source:
-	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)/tests
-	cp -r rtl $(LP_SRC)/rtl
-	cp -r tests/bench $(LP_SRC)/tests/bench
-	for patch in $(LP_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(LP_SRC) < $$patch || exit 1; done
-	python3 grade/design_json.py design.json $(LP_SRC) 1111 2222 > $(LP_SRC)/design.json
+	scripts/copy_source.sh $(LP_SRC) 1111,2222 $(LP_PATCHES)
 
 # The part's layout: the flow of the 900 MHz layout, run by make in the part's build folder on the
 # part's RTL, with the settings below. Constraints are the 900 MHz ones.
