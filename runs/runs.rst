@@ -246,7 +246,16 @@ trials ``scan1`` and ``bal1`` to ``bal6`` share the record
      - 5,562 (third pass, sign-off)
    * - ``compact-power-1.6``
      - b82b427
-     - GDS and full sign-off (faults 4 of 5, no record row)
+     - GDS and full sign-off (first run faults 4 of 5, no record row; second run at e5ddeec SIGNOFF PASS with --record)
+     - +95.1
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 5,562
+   * - ``release-1.6``
+     - c1b2766 (not tagged)
+     - seven configurations, full sign-off in four streams on a clean clone (the low-power part's run not ended in the stream; see the record), and --release of the part
      - +95.1
      - 0
      - +16.3

@@ -48,11 +48,27 @@ SIGNOFF PASS in 3,875 s, 31 checks passed with the five faults caught, and
 wrote the part's row of figures to `runs/signoff.csv`. The first whole run
 on the same layout had failed `faults` (4 of 5: the directed runs' clean
 copy lacked the new clock gate's model, fixed in b82b427) and `record` (no
-row yet). Three more DRC draws (`--seed` 2 to 4) passed. `make signoff` of
-the seven configurations on a fresh clone, the `--release` run and the tag
-`v1.6` had not ended when this commit was made, so release 1.6 is **not yet
-released**. CI (`.ci/run`, empty HOME, clean checkout of e5ddeec) passed in
-1,105 s.
+row yet). Three more DRC draws (`--seed` 2 to 4) passed.
+
+Release run (run `release-1.6`, commit c1b2766, a fresh clone beside the
+locked files with an empty build folder and an empty HOME): `make signoff`
+laid out all seven parts and ran four sign-off streams side by side.
+`dce`, `dce_eco`, `dce_1g`, `dce_compact`, `dce_compact_eco` and
+`dce_compact_power` gave SIGNOFF PASS with `lock` and `record` passed, and
+every own check, case, equivalence job, insertion check, tick run, proof,
+spare-cell check, duty run and gate-level run of those streams passed; the
+low-power part's run in the second stream had not ended when this commit
+was made, so `make signoff` did not reach its end and its time is not
+known. A separate `make lp-signoff` on a copy of the clone's build folder had passed every check up to `goals` and was in `faults` at the same time. `signoff run signoff/dce_compact_power.toml --release`
+gave SIGNOFF PASS in 4,279 s on a second fresh clone with a copy of the
+first clone's build folder. The clone's final DEFs of releases 1.0 to 1.5
+are identical, by SHA-256, to release 1.5's, and release 1.6's to run
+`compact-power-1.6`'s. The tag `v1.6` is not set, since `make signoff` did
+not run to its end, so release 1.6 is **not yet released**. A first release
+attempt on fadaeb0 stopped when two streams re-made the same source copy at
+once; commit c1b2766 replaces a source copy only when its content changes.
+CI (`.ci/run`, empty HOME, clean checkout of e5ddeec) passed in 1,105 s;
+CI was not run on c1b2766 before this commit.
 
 Release 1.5 is a metal-only change order on release 1.4's routed database,
 described in [doc/compact_eco.rst](doc/compact_eco.rst). In releases 1.0 to
