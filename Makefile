@@ -216,16 +216,17 @@ signoff-released:
 	$(MAKE) eco-equivalence || status=1; \
 	$(MAKE) own-eco || status=1; \
 	exit $$status
+# the grade's run is the longest, so the low-power part's follows the power recovery part's
 signoff-grades:
-	status=0; $(MAKE) g1-signoff || status=1; \
-	$(MAKE) lp-signoff || status=1; \
-	exit $$status
+	$(MAKE) g1-signoff
 signoff-parts:
 	status=0; $(MAKE) compact-signoff || status=1; \
 	$(MAKE) compact-eco-signoff || status=1; \
 	exit $$status
 signoff-power:
-	$(MAKE) compact-power-signoff
+	status=0; $(MAKE) compact-power-signoff || status=1; \
+	$(MAKE) lp-signoff || status=1; \
+	exit $$status
 
 # Continuous integration: sign-off's function checks of every configuration, the flow through
 # placement with its checks, the equivalence of the synthesized and the placed netlist with the

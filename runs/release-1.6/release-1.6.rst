@@ -56,8 +56,14 @@ it, ``make lp-signoff`` was started at 19:55 UTC with an empty ``HOME`` in
 the second clone (below), on its copy of the first clone's build folder.
 When this record was written its sign-off run had passed every check up to
 ``goals`` (mutants at 3,254 s) and was running ``faults``; its verdict and
-the part's own checks are not known. Release 1.3's layout in the clone is
-the released one (SHA-256 below).
+the part's own checks are not known. Release 1.3's layout in that clone is
+the released one (SHA-256 9f47b0671e61ae82, as below).
+
+In this run the second stream (the grade, then the low-power part) was the
+longest: the grade's sign-off took from 17:54 to 20:36 UTC under four
+streams, while the fourth stream's sign-off run had ended at 19:07. After the tagged
+commit, ``make signoff`` runs the low-power part after release 1.6's part
+in the fourth stream instead; that order has not been run.
 
 ``lock`` passed and ``record`` passed in each configuration against
 ``runs/signoff.csv`` (18 of 18 for ``dce_compact_power``).

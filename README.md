@@ -578,7 +578,7 @@ sequence.
 | Command | What it does |
 |---|---|
 | `make` | the layout to GDS, with pictures after placement, tree and routing |
-| `make signoff` | rebuilds every layout to GDS with its views, then runs four streams side by side, each sign-off run on four cores: `signoff run` on `signoff/dce.toml` and `signoff/dce_eco.toml`, the change's equivalence job and the own checks on the change's layout; the 1.0 GHz grade's (`make g1-signoff`) and the low-power part's (`make lp-signoff`); the compact part's (`make compact-signoff`) and release 1.5's (`make compact-eco-signoff`); and release 1.6's (`make compact-power-signoff`) |
+| `make signoff` | rebuilds every layout to GDS with its views, then runs four streams side by side, each sign-off run on four cores: `signoff run` on `signoff/dce.toml` and `signoff/dce_eco.toml`, the change's equivalence job and the own checks on the change's layout; the 1.0 GHz grade's (`make g1-signoff`); the compact part's (`make compact-signoff`) and release 1.5's (`make compact-eco-signoff`); and release 1.6's (`make compact-power-signoff`) followed by the low-power part's (`make lp-signoff`) |
 | `make compact-power`, `make compact-power-views` | release 1.6 to GDS in `build/compact_power/flow`, and its hand-off views in `build/compact_power/views` |
 | `make compact-power-signoff` | `signoff run signoff/dce_compact_power.toml`, the insertion check against release 1.5, the three proofs, the duty run, the reserve check, the enable and divider paths, the floorplan case, the spare-cell check and the own checks with the clock figures, each with its case |
 | `make compact-power-spare-list` | release 1.6's spare-cell list (`doc/compact_power_spare_cells.rst`) |
