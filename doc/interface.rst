@@ -314,6 +314,7 @@ taken as 1):
 * age >= T2, hyper increase: T' = min(16383, T + ``STEP_HYPER``).
 
 Then R' = floor((R + T' + 1) / 2). L is unchanged apart from the age rule.
+T1 and T2 above 64 act as 64.
 
 A setup that gains a flow and a live teardown also apply the increase rule
 when the record is due, before the flow count changes.
@@ -360,7 +361,8 @@ The way of the candidate is free in slot n unless the command of slot n reads
 it. A setup reads all four ways. An event or a teardown reads all four ways
 when the command of slot n - 1 was a setup of the same QP that found the QP's
 entry empty. An event or a teardown whose entry was cleared by a stale event
-of the same QP in slot n - 1 reads the way that the entry named before. Otherwise an
+of the same QP in slot n - 1 reads the way that the entry named before.
+After an event that found the entry empty, it reads nothing. Otherwise an
 event or a teardown reads the way of its entry if the entry is not empty, and
 nothing if it is empty. Op 3 reads nothing. A slot
 without a command reads nothing.
@@ -383,7 +385,8 @@ sends its update 11 cycles after the edge at which it issued.
 
 A record update of the walker's visit in slot n is sent after the flow update
 of the command of slot n would be, in a cycle without a flow update, and
-within five cycles of it. Record updates keep the order of their visits.
+within five cycles of it. In a slot without a command that edge is S + 11, S
+being the slot's first edge. Record updates keep the order of their visits.
 
 The queue holds ``INGRESS_DEPTH`` commands (20). ``ing_ready`` is low while
 the queue is full, while ``ENABLE`` is 0, and while the engine is in reset or
@@ -475,7 +478,8 @@ OKAY.
      - ``DECREASE_WINDOW``
      - [6:0]
      - 4
-     - Least age, in ticks, at which a CNP cuts the rate.
+     - Least age, in ticks, at which a CNP cuts the rate. Values above 64
+       act as 64.
    * - 0x024
      - ``TIMER_PRESCALER``
      - [15:0]
@@ -534,10 +538,12 @@ decrease window of the same length.
        whose own command writes the candidate record
    * - 0x12C
      - ``EGRESS_UPDATES``
-     - cycles with ``egr_valid`` high
+     - cycles with ``egr_valid`` high, counted at the edge that samples
+       ``egr_valid`` high
 
 Counters are 32 bits and wrap. A command's counts are made before its flow
-update is sent. Counters are cleared only by the engine's reset. With E the
+update is sent. A command without a flow update makes its counts by the edge
+at which its update would be sampled. Counters are cleared only by the engine's reset. With E the
 first edge of an engine reset (see Resets), read data registered at E holds
 the counts from before the reset, and read data registered at any later
 ``clk_cfg`` edge until the clear ends is 0. A read returns a value that the counter held in the two
@@ -584,7 +590,12 @@ parameter. For example, an event with an empty entry that issues at I, with
 rate of 400, and with the write taken at I + 11 it sends 164. The timer
 counters count slots since the last tick and ticks since the last period
 tick, so a change of ``TIMER_PRESCALER`` or ``INCREASE_PERIOD`` keeps the
-slot numbering above only when it is made while the engine is in reset.
+slot numbering above only when it is made while the engine is in reset. The
+timer reads both in the ``clk_core`` cycle that ends at the first edge S of
+each slot, so a write taken at S - 1 or earlier is used for the tick before
+that slot and one taken at S + 1 or later is not. A value lowered below the
+count already reached gives a tick before the next slot, or makes the next
+tick a period tick.
 
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~
@@ -598,7 +609,8 @@ The slave looks at a valid only at a ``clk_cfg`` edge that samples
 ``rst_cfg_n`` high and follows an edge that also sampled it high. When
 ``awvalid`` and ``wvalid`` are both high at such an edge and no write
 response is waiting, ``awready`` and ``wready`` are high together for the
-next cycle, which takes the write. ``bvalid`` follows in the cycle after and
+next cycle, which takes the write. A response counts as waiting from the edge
+that takes its transfer to the edge that takes the response, both included. ``bvalid`` follows in the cycle after and
 stays high until ``bready``. When ``arvalid`` is high at such an edge and no
 read response is waiting, ``arready`` is high for the next cycle, which
 takes the read, and ``rvalid`` with the data follows in the cycle after and
@@ -609,7 +621,8 @@ Let E be the first edge at which ``rst_cfg_n`` is sampled low, and R the
 first edge after it at which ``rst_cfg_n`` is sampled high. Every ready and
 valid output is low from edge E until edge R, and the ready outputs stay
 low in the cycle after R. A transfer taken at E or earlier whose response
-has not been given by E is dropped, with no response. A transfer that is
+has not been given by E is dropped, with no response. A write taken at E
+takes effect until the reset values return. A transfer that is
 not taken by E, including one first offered in the cycle before E, is taken
 at R + 2 at the earliest.
 
@@ -618,7 +631,8 @@ Resets
 
 Both resets are sampled at rising edges of ``clk_cfg``. Each reset begins
 at the first edge that samples its pin low after an edge that sampled it
-high, and ends at the first edge after that which samples it high again.
+high, and ends at the first edge after that which samples it high again. A
+pin that is low from power-up is a reset from the first edge.
 
 A reset of the engine alone (``rst_core_n`` low) flushes the queue and the
 pipeline. Let E be the edge at which it begins and R the edge at which it
@@ -642,7 +656,8 @@ accepted at the edge that ends that cycle and is the first command executed
 after the reset, with the timing of any other command.
 
 A reset of the registers alone (``rst_cfg_n`` low) returns every parameter
-register to its reset value. ``STATUS.READY`` follows the engine and is not
+register to its reset value at the first ``clk_cfg`` edge after E, the edge
+at which the reset begins. ``STATUS.READY`` follows the engine and is not
 changed by it. The engine keeps running and uses the reset values from
 then on. The AXI slave takes no transfer while it is in reset, and a
 transfer whose response is waiting when the reset arrives is lost, with no
