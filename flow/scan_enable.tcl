@@ -50,16 +50,17 @@ proc drive_groups {net groups master level} {
     return $inputs
 }
 
-# the loads behind the buffers and inverter pairs that timing-driven placement gave the net
+# the loads behind the buffers and inverter pairs that timing-driven placement gave the net; repair
+# may take a clock inverter (CKINVDC) for one of the pair
 proc enable_loads {net parity} {
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV)x} [[$inst getMaster] getName] - kind]} {
+        if {[regexp {^(BUF|INV|CKINVDC)x} [[$inst getMaster] getName] - kind]} {
             set next [[$inst findITerm Y] getNet]
             lappend ::placed_tree $inst $next
-            set loads [concat $loads [enable_loads $next [expr {$parity ^ ($kind eq "INV")}]]]
+            set loads [concat $loads [enable_loads $next [expr {$parity ^ ($kind ne "BUF")}]]]
         } elseif {$parity} {
             error "[$inst getName] takes the scan enable inverted"
         } else {
