@@ -284,6 +284,7 @@ ci-early-compact: ci-lay-compact
 clean-flow:
 	rm -rf $(BUILD)
 include scripts/own/own.mk
+include walker/walker.mk
 include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk

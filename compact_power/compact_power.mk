@@ -2,18 +2,18 @@
 # synthesized and laid out again in release 1.5's outline
 CPOW := build/compact_power
 CPOW_SRC := $(CPOW)/src
-CPOW_PATCHES := $(CECO_PATCHES) compact_power/rtl.patch
+CPOW_PATCHES := $(CECO_PATCHES) compact_power/rtl.patch $(WALKER_PATCHES)
 
 .PHONY: compact-power-source
 # release 1.5's patched copy with the new enables on top, and its design description
 compact-power-source:
 	scripts/copy_source.sh $(CPOW_SRC) 1111,2222 $(CPOW_PATCHES)
-# release 1.5's patched copy of the part's own, which the proofs and the duty run compare with, so
-# that no other sign-off stream sees its source folder rewritten
+# release 1.5's patched copy with the walker's mend, which the proofs and the duty run compare with,
+# in a folder of the part's own, so that no other sign-off stream sees its source folder rewritten
 CPOW_BASE_SRC := $(CPOW)/base/src
 .PHONY: compact-power-base-source
 compact-power-base-source:
-	scripts/copy_source.sh $(CPOW_BASE_SRC) 1111,2222 $(CECO_PATCHES)
+	scripts/copy_source.sh $(CPOW_BASE_SRC) 1111,2222 $(CECO_PATCHES) $(WALKER_PATCHES)
 CPOW_RTL = $(addprefix $(CPOW_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 # The layout: release 1.5's outline, pins, grid and spare grid from the compact part's settings.

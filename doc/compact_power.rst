@@ -3,10 +3,11 @@ Compact part with exact table-way clock gates (release 1.6)
 
 Release 1.6 is release 1.5's function in release 1.5's outline, with each
 table way's SRAM clock gate opened by the way's exact chip enable instead of
-an enable built from flip-flops a cycle ahead. It is a drop-in for release
-1.5: the outline, the pins with their shapes, the pin order, the registers,
-the port behaviour cycle for cycle (latency 13) and the mean register
-insertion of each clock within 10 ps stay. The part is synthesized and laid
+an enable built from flip-flops a cycle ahead, and with the walker's mend. It
+is a drop-in for release 1.5: the outline, the pins with their shapes, the
+pin order, the registers, the port behaviour cycle for cycle (latency 13)
+apart from the walker's choice of candidate, and the mean register insertion
+of each clock within 10 ps stay. The part is synthesized and laid
 out again, so its placement, scan chains and spare-cell places are new. Its
 limits are the compact part's with a power goal of at most 34.0 mW, and its
 sign-off configuration is ``dce_compact_power``.
@@ -16,8 +17,12 @@ RTL
 
 The RTL is release 1.5's (the released RTL with the change order's, the
 low-power part's and release 1.5's patches) with ``compact_power/rtl.patch``
-applied last, on a copy in ``build/compact_power/src``
-(``make compact-power-source``). The testbench is release 1.5's.
+and then the walker's mend (``walker/rtl.patch``) applied, on a copy in
+``build/compact_power/src`` (``make compact-power-source``). With the mend a
+due candidate whose way is busy stays the candidate for one more slot
+(interface, section Increase-timer walker). The testbench is release 1.5's
+with ``walker/bench.patch``, which gives the model the same rule and adds the
+blocked-record cases.
 
 A table way's chip enable is high on a read of the way, a write and the
 clear. A lookup reads the way named by the picked back-pointer entry, which
@@ -63,8 +68,9 @@ Three proofs bound the change. Each has a case that must fail.
      - an enable that also opens in a slot's second cycle; an enable that
        opens after a teardown (within release 1.5's, wider than the chip
        enable)
-   * - Release 1.6's RTL equals release 1.5's with every table gate's enable
-       held at 1 in both (equivalence job, release 1.5 as the golden side)
+   * - Release 1.6's RTL equals release 1.5's with the walker's mend, with
+       every table gate's enable held at 1 in both (equivalence job, release
+       1.5 as the golden side)
      - ``compact-power-equivalence-rtl``
      - one capture bit inverted
 

@@ -19,7 +19,9 @@ release 1.4 compact part. Rows N1 to N3 come from a second review of the
 released function against the interface, at limits, on errors and at mode
 changes, and rows M1 to M4 from a review of the release 1.5 change order
 that fixes N1. Rows P1 to P6 come from a review of the release 1.6 power
-recovery of the compact part. Each row gives the failing case,
+recovery of the compact part. Row W1 is a fault of the walker found by
+directed cases after release 1.6 was laid out, which the walker's mend fixes
+in release 1.6 and the 1.0 GHz grade. Each row gives the failing case,
 its severity, the fix and the testbench run or layout run that shows the
 fix. Runs named here are the ``+test=`` runs of the testbench.
 
@@ -636,3 +638,21 @@ fix. Runs named here are the ``+test=`` runs of the testbench.
        ``u_share.third_remainder[11]``, release 1.5: +87.6 ps); ``make
        compact-power-paths`` against release 1.5's figure on the flow's
        extraction (+125.5 ps against +71.4 ps)
+   * - W1
+     - The walker's candidate is record n mod 1024 in slot n, so a due record
+       whose way the command of its slot reads waits a whole pass, and a
+       stream that reads its way in each of its candidate slots (an event
+       every fourth slot to another record of the way) keeps it from the
+       walker. After 127 ticks its age comes round, and a CNP 128 ticks
+       after a cut raises the rate. Rows S4 and S5 rested on a visit in
+       every period.
+     - serious
+     - A due candidate whose way is busy stays the candidate for one more
+       slot, once, so that a way busy in every slot still holds the walk of
+       the other ways for only one slot at each of its due records (row S4).
+       The stated limit counts the held slots. The model takes the same
+       rule. Releases 1.0 to 1.5 and the grade as tagged in release 1.2 keep
+       the fault, which the interface lists as an erratum.
+     - ``walker``: cases 1 (reset values, one event every fourth slot) and 2
+       (three refused setups in the candidate slots), which fail on the
+       unmended walker (``make walker-bench-case``)

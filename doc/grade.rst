@@ -9,6 +9,14 @@ those of the 900 MHz layout, and the mean clock insertion delay is held to
 that layout's. Releases 1.0 and 1.1 stay as released, and the same checkout
 builds and signs off all three.
 
+The grade as built now also carries the walker's mend (``walker/rtl.patch``,
+applied after the change order's patch), with which a due candidate whose
+way is busy stays the candidate for one more slot (interface, section
+Increase-timer walker). The grade as tagged in release 1.2 keeps the fault
+that the interface's erratum names. The testbench takes
+``walker/bench.patch``, which gives the model the same rule and adds the
+blocked-record cases.
+
 Ports, registers, the 14-cycle latency with no spread, full scan on eight
 chains and the clock gating are unchanged. The engine takes one command or
 event every two cycles, so the grade's throughput is 500 M/s.

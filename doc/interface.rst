@@ -340,10 +340,17 @@ and an accepted setup mark their way most recently used. The walker does not.
 Increase-timer walker
 ---------------------
 
-Each record has a due bit. A period tick sets every due bit. In every slot n
-the walker has a candidate record, index n mod 1024 (set = index / 4,
-way = index mod 4). After the command of slot n, if any, the walker visits the
-candidate when all of these hold:
+Each record has a due bit. A period tick sets every due bit. In every slot
+the walker has a candidate record, with an index from 0 to 1023 (set =
+index / 4, way = index mod 4). The candidate of the first slot after a reset
+of the engine is record 0, and the candidate of each later slot is the record
+with the next index, modulo 1024, after the candidate of the slot before. A
+candidate that is due before the command of its slot and whose way is not
+free stays the candidate for the next slot, once. A record whose way is busy
+in its slot is therefore looked at again in the next slot, whatever the
+phase of the traffic, and a way that is busy in every slot holds the walk for
+one slot at each due record of that way. After the command of slot n, if
+any, the walker visits the candidate when all of these hold:
 
 * its way is free in slot n (see below),
 * its due bit is set,
@@ -372,6 +379,17 @@ gains a flow) applies the increase in its own update, unless the event cuts
 the rate, and clears the due bit. A setup that writes a new record clears its
 due bit. A refused setup changes nothing, so a record that is due stays due
 after a setup refused at the flow limit, and the walker visits it later.
+
+Erratum of releases 1.0 to 1.5, the 1.0 GHz grade of release 1.2 included:
+in these parts the candidate of slot n is record n mod 1024 whether or not
+its way was free in slot n - 1. A due record whose way the command of its
+slot reads waits a whole pass of 1,024 slots, and traffic that reads its way
+in each of its candidate slots (a stream whose period divides 1,024 slots,
+in some of its phases) keeps it from the walker. Its age then comes round
+after 127 ticks, and a CNP can raise its rate where it should cut it. In
+these parts the age is exact while ``INCREASE_PERIOD`` +
+ceil(1023 / (``TIMER_PRESCALER`` + 1)) is 63 or less only for a record whose
+way is free in its first candidate slot after each period tick.
 
 Timing
 ------
@@ -673,8 +691,12 @@ reused 32 times finds its generation again and is taken for a flow of the new
 record. Its events then change the new record, and its teardown removes one of
 the new record's flows.
 
-The age is exact only for a record written at least once in 63 ticks. The
-walker reaches every record within 1,023 slots of each period tick, so this
-holds while ``INCREASE_PERIOD`` + ceil(1023 / (``TIMER_PRESCALER`` + 1)) is 63
-or less and no way is read by a command in every slot for that long. The
-reset values give 4 + 1.
+The age is exact only for a record written at least once in 63 ticks. After
+each period tick the walker reaches every record within 1,023 + B slots, B
+being the slots in that time in which it holds a candidate (at most one for
+each record), unless the commands read the record's way in both slots in
+which it is the candidate. Such a record waits for the next pass. The age is
+therefore exact while ``INCREASE_PERIOD`` +
+ceil((1023 + B) / (``TIMER_PRESCALER`` + 1)) is 63 or less and no record's
+way is read in both of its candidate slots in every pass for that long. A
+setup reads all four ways. The reset values give 4 + 1 for any B.

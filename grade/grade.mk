@@ -3,8 +3,8 @@ G1 := build/g1
 G1_SRC := $(G1)/src
 G1_FLOW := $(G1)/flow
 G1_SDC := $(G1)/constraints
-# the change order's patches on the 1.0 RTL and testbench, then the grade's own, if any
-G1_PATCHES := $(ECO_PATCHES) $(wildcard grade/rtl.patch)
+# the change order's patches on the 1.0 RTL and testbench, then the walker's mend
+G1_PATCHES := $(ECO_PATCHES) $(WALKER_PATCHES)
 
 # clock periods of the grade in ps, as the constraints write them, and in ns for the design description
 G1_CORE_PS := 1000
@@ -130,12 +130,11 @@ own-g1: g1
 	    OWN_NETLIST=$(G1_FLOW)/6_final.v OWN_GDS=$(G1_FLOW)/6_final.gds
 
 # The grade's part of continuous integration: sign-off's function checks at the grade's clocks,
-# with mutants when the grade's RTL differs from release 1.1's, the constraint rule and its case,
+# with mutants, the constraint rule and its case,
 # the timer tick run and its case,
 # the flow through placement with its checks, equivalence of the synthesized and the placed
 # netlist, and sign-off's early check on the placed DEF. The pins come from the 900 MHz routed layout.
-comma := ,
-G1_FUNCTION_CHECKS := lock,design,bench,coverage$(if $(wildcard grade/rtl.patch),$(comma)mutants)
+G1_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 # the grade's CI in three parts, which make ci runs in its streams: function checks with the
 # constraint rule and tick run and their cases, the flow through placement with its checks and
 # proofs, and the early check on the placed DEF
