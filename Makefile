@@ -230,19 +230,20 @@ signoff-power:
 
 # Continuous integration: sign-off's function checks of every configuration, the flow through
 # placement with its checks, the equivalence of the synthesized and the placed netlist with the
-# RTL (only a proof passes), and sign-off's early check on each placed DEF. It runs as five
+# RTL (only a proof passes), and sign-off's early check on each placed DEF. It runs as six
 # streams side by side: the function checks, those of the change order on the compact part, those
-# of the power recovery part with its proofs, the layouts, and the early checks. A stream waits
-# for the targets whose sources it rebuilds, so that no source folder is rewritten while another
-# stream reads it.
+# of the power recovery part with its proofs, the layouts up to the compact part's, release 1.6's
+# layout, and the early checks. A stream waits for the targets whose sources it rebuilds, so that
+# no source folder is rewritten while another stream reads it. The copies that two streams make
+# are written first, so that the streams find them unchanged.
 CI_JOBS := 6
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 .PHONY: ci-streams ci-fn-eco ci-fn-g1 ci-fn-lp ci-fn-dce ci-lay-base ci-route-base ci-lay-g1 ci-lay-lp ci-fn-compact-eco ci-fn-compact-power \
-        ci-early-base ci-early-g1 ci-early-lp ci-lay-compact ci-early-compact
+        ci-early-base ci-early-g1 ci-early-lp ci-compact-inputs ci-lay-compact ci-early-compact ci-lay-compact-power ci-early-compact-power
 ci:
-	$(MAKE) --no-print-directory -j1 eco-source
-	$(MAKE) --no-print-directory -j 5 --output-sync=recurse ci-streams
-ci-streams: ci-fn-dce ci-early-base ci-early-g1 ci-early-lp ci-early-compact ci-fn-compact-eco ci-fn-compact-power
+	$(MAKE) --no-print-directory -j1 eco-source compact-power-source
+	$(MAKE) --no-print-directory -j 6 --output-sync=recurse ci-streams
+ci-streams: ci-fn-dce ci-early-base ci-early-g1 ci-early-lp ci-early-compact ci-early-compact-power ci-fn-compact-eco ci-fn-compact-power
 ci-fn-eco:
 	signoff run signoff/dce_eco.toml --only $(FUNCTION_CHECKS) -j $(CI_JOBS) --out build/signoff/ci.eco
 ci-fn-g1: ci-fn-eco
@@ -274,12 +275,18 @@ ci-lay-lp: ci-lay-g1 ci-fn-lp
 	$(MAKE) --no-print-directory -j1 lp-ci-layout
 ci-early-lp: ci-lay-lp
 	$(MAKE) --no-print-directory -j1 lp-ci-early CI_JOBS=$(CI_JOBS)
-# the compact part takes its pins from the low-power part's routed layout, and its directed runs
-# read the low-power part's source folder
-ci-lay-compact: ci-lay-lp ci-early-lp
+# the compact parts take their pins from the low-power part's routed layout, and the compact
+# part's directed runs read the low-power part's source folder
+ci-compact-inputs: ci-lay-lp ci-early-lp
+	$(MAKE) --no-print-directory -j1 compact-inputs
+ci-lay-compact: ci-compact-inputs
 	$(MAKE) --no-print-directory -j1 compact-ci-layout
 ci-early-compact: ci-lay-compact
 	$(MAKE) --no-print-directory -j1 compact-ci-early CI_JOBS=$(CI_JOBS)
+ci-lay-compact-power: ci-compact-inputs
+	$(MAKE) --no-print-directory -j1 compact-power-ci-layout
+ci-early-compact-power: ci-lay-compact-power
+	$(MAKE) --no-print-directory -j1 compact-power-ci-early CI_JOBS=$(CI_JOBS)
 
 clean-flow:
 	rm -rf $(BUILD)

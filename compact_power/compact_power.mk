@@ -68,8 +68,16 @@ compact-power-signoff: compact-power compact-power-views
 	exit $$status
 
 # The part's part of continuous integration: sign-off's function checks with mutants on its copy,
-# and the proofs on its RTL with their cases
-.PHONY: compact-power-ci-function
+# and the proofs on its RTL with their cases; the flow through placement with the floorplan check
+# and its cases, and the equivalence of the synthesized and the placed netlist with the part's RTL;
+# sign-off's early check on the placed DEF
+.PHONY: compact-power-ci-function compact-power-ci-layout compact-power-ci-early
+compact-power-ci-layout:
+	$(MAKE) --no-print-directory compact-power-make CPOW_GOAL="flow check-floorplan check-floorplan-case equivalence equivalence-placed"
+	$(MAKE) --no-print-directory compact-power-floorplan-case
+compact-power-ci-early:
+	signoff run signoff/dce_compact_power.toml --early $(CPOW_FLOW)/3_3_repair.def -j $(CI_JOBS) \
+	    --out build/signoff/ci.compact_power.early
 compact-power-ci-function: compact-power-source
 	signoff run signoff/dce_compact_power.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
 	    --out build/signoff/ci.compact_power
