@@ -18,9 +18,12 @@ CPOW_RTL = $(addprefix $(CPOW_SRC)/,$(shell python3 -c 'import json; print(" ".j
 
 # The layout: release 1.5's outline, pins, grid and spare grid from the compact part's settings.
 # Each table way's capture flops and clock gate are fixed at their macro pins before global
-# placement. The tree is held to the compact part's tree-stage latencies on placement wires.
+# placement. The tree is held to the compact part's tree-stage latencies on placement wires. On
+# the walker's mend the compact part's clusters of 20 sinks within 40 um gave a tree of seven
+# levels and 259.5 ps, and clusters of 30 within 60 um six levels and 240.7 ps.
 CPOW_FLOW := $(CPOW)/flow
-CPOW_SETTINGS := $(COMPACT_SETTINGS) FLOW_TREE_CORE_LATENCY=241.9 FLOW_TREE_CFG_LATENCY=250.5
+CPOW_SETTINGS := $(COMPACT_SETTINGS) FLOW_TREE_CORE_LATENCY=241.9 FLOW_TREE_CFG_LATENCY=250.5 \
+    FLOW_TREE_CLUSTER_SIZE=30 FLOW_TREE_CLUSTER_DIAMETER=60
 cpow_make = $(MAKE) --no-print-directory BUILD=$(CPOW_FLOW) RTL="$(CPOW_RTL)" SDC_SHIFT=$(LP_SDC)/dce_shift.sdc \
     PLACE_SCRIPT=flow/place_ways.tcl $(CPOW_SETTINGS)
 
@@ -50,8 +53,8 @@ include tests/compact_power/checks.mk
 include compact_power/checks.mk
 
 # The part's sign-off, its drop-in insertion check, the three proofs, the duty run, the global-route
-# reserve, the enable and divider paths, the spare-cell check and the own checks with the clock
-# figures, each with its case where it has one
+# reserve, the enable and divider paths, the spare-cell check, the walker's cases on the unmended
+# walker and the own checks with the clock figures, each with its case where it has one
 .PHONY: compact-power-signoff
 compact-power-signoff: compact-power compact-power-views
 	status=0; signoff run $(SIGNOFF_JOBS) signoff/dce_compact_power.toml || status=$$?; \
@@ -64,6 +67,7 @@ compact-power-signoff: compact-power compact-power-views
 	$(MAKE) --no-print-directory compact-power-paths compact-power-paths-case || status=1; \
 	$(MAKE) --no-print-directory compact-power-floorplan-case || status=1; \
 	$(MAKE) --no-print-directory compact-power-spares || status=1; \
+	$(MAKE) --no-print-directory walker-bench-case-compact-power || status=1; \
 	$(MAKE) --no-print-directory own-compact-power own-compact-power-cases compact-power-figures || status=1; \
 	exit $$status
 

@@ -52,12 +52,13 @@ g1-trial: $(ECO_FLOW)/6_final.odb $(G1_SDC)/dce_func.sdc
 # outline, pins and pin order, is the same.
 G1_RTL = $(addprefix $(G1_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 # Setup margins kept in repair at placement, after the tree and at global route, and the mean
-# register latency of clk_core after the tree as the 900 MHz layout's tree stage reported it
-# (246.7 ps at SS on placement wires), so that the grade drops into the same tree. With the
-# 900 MHz clusters of 20 sinks within 40 um the grade's tree came out 11.6 ps longer, and
-# clusters of 30 within 60 um brought it to 247.6 ps.
+# register latencies after the tree as the 900 MHz layout's tree stage reported them (clk_core
+# 246.7 ps and clk_cfg 250.7 ps at SS on placement wires), so that the grade drops into the same
+# tree. The tree builder's depth moves with each synthesis. On the walker's mend, clusters of 20
+# sinks within 40 um and of 30 within 60 um gave seven and six levels and 266.2 and 251.0 ps, and
+# clusters of 40 within 80 um gave six levels and 245.7 ps.
 G1_SETTINGS := FLOW_PIN_TABLE=$(G1)/pins.txt FLOW_PLACE_SETUP_MARGIN=60 FLOW_TREE_SETUP_MARGIN=60 FLOW_ROUTE_SETUP_MARGIN=30 \
-    FLOW_TREE_CORE_LATENCY=246.7 FLOW_TREE_CLUSTER_SIZE=30 FLOW_TREE_CLUSTER_DIAMETER=60
+    FLOW_TREE_CORE_LATENCY=246.7 FLOW_TREE_CFG_LATENCY=250.7 FLOW_TREE_CLUSTER_SIZE=40 FLOW_TREE_CLUSTER_DIAMETER=80
 g1_make = $(MAKE) --no-print-directory BUILD=$(G1_FLOW) SDC_FUNC=$(G1_SDC)/dce_func.sdc \
     SDC_SHIFT=$(G1_SDC)/dce_shift.sdc RTL="$(G1_RTL)" $(G1_SETTINGS)
 
@@ -151,11 +152,12 @@ g1-ci-layout:
 g1-ci-early:
 	signoff run signoff/dce_1g.toml --early $(G1_FLOW)/3_3_repair.def -j $(CI_JOBS) --out build/signoff/ci.g1.early
 
-# the grade's sign-off, its drop-in insertion check and tick run with their cases, and the own
-# checks on its layout
+# the grade's sign-off, its drop-in insertion check and tick run with their cases, the walker's
+# cases on the unmended walker, and the own checks on its layout
 g1-signoff: g1 g1-views
 	status=0; signoff run $(SIGNOFF_JOBS) signoff/dce_1g.toml || status=$$?; \
 	$(MAKE) --no-print-directory g1-insertion g1-insertion-case || status=1; \
 	$(MAKE) --no-print-directory g1-tick g1-tick-case || status=1; \
+	$(MAKE) --no-print-directory walker-bench-case-grade || status=1; \
 	$(MAKE) --no-print-directory own-g1 || status=1; \
 	exit $$status
