@@ -95,12 +95,13 @@ compact-signoff: compact compact-views
 	exit $$status
 
 # The part's part of continuous integration: the flow through placement with its stage and
-# floorplan checks and their cases, the spare-cell check and its cases on the placed DEF, the
+# floorplan checks and their cases, the equivalence of the synthesized and the placed netlist
+# with the RTL, the spare-cell check and its cases on the placed DEF, the
 # directed runs of the parameter sample points and of a refused setup, and sign-off's early check
 # on the placed DEF. Its function checks are release 1.3's, on the same RTL.
 .PHONY: compact-ci-layout compact-ci-early
 compact-ci-layout:
-	$(MAKE) --no-print-directory compact-make COMPACT_GOAL="flow check-floorplan check-floorplan-case"
+	$(MAKE) --no-print-directory compact-make COMPACT_GOAL="flow check-floorplan check-floorplan-case equivalence equivalence-placed"
 	$(MAKE) --no-print-directory compact-floorplan-case
 	$(MAKE) --no-print-directory lp-spares lp-spares-case $(COMPACT_SPARES) SPARES_DEF=$(COMPACT_FLOW)/3_3_repair.def
 	$(MAKE) --no-print-directory directed directed-case
