@@ -8,6 +8,8 @@ LAYOUT = laypnr -threads 8 -no_splash -exit
 EQUIVALENCE = eqcheck --config
 EQUIVALENCE_JOB = tclsh tools/eqcheck_job.tcl
 SIMULATE = poppy sim --threads 4
+# simulate_define NAME: a macro definition on the simulator's command line
+simulate_define = +define+$(1)
 export LAYOUT_HOOKS = tools/layout_hooks.tcl
 # steps of the layout tool that only the change orders call
 export LAYOUT_CHECKS = tools/routing_check.tcl
