@@ -47,6 +47,7 @@ compact-power-make: compact-power-inputs
 .PHONY: compact-power-directed
 compact-power-directed: LP_SRC = $(CPOW_SRC)
 compact-power-directed: DIRECTED_MODELS += tests/models/ICGx8DC_ASAP7_75t_SL.v
+compact-power-directed: DIRECTED_DEFINES = $(call simulate_define,WALKER_HOLD)
 compact-power-directed: compact-power-source
 	@$(call directed_runs,$(CPOW_SRC),$(CPOW)/directed); [ "$$(cat $(CPOW)/directed/failed)" = 0 ]
 include tests/compact_power/checks.mk

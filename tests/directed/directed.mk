@@ -7,6 +7,8 @@ DIRECTED_TESTS := params refused
 DIRECTED_MODELS := tests/models/ICGx1_ASAP7_75t_R.v tests/models/ICGx8DC_ASAP7_75t_R.v \
     tests/models/fakeram_256x128.v tests/models/fakeram_256x64.v
 DIRECTED_FAULT := tests/cases/faults/stale_rate_read_early.patch
+# defines of the bench for a part, none for the released compact parts
+DIRECTED_DEFINES :=
 
 # directed_list SOURCE,LIST: the RTL files of the copy under SOURCE, from the part's description
 directed_list = python3 -c 'import json, sys; print("\n".join(f.replace(sys.argv[2], sys.argv[3], 1) \
@@ -16,7 +18,7 @@ directed_list = python3 -c 'import json, sys; print("\n".join(f.replace(sys.argv
 # line is BENCH PASS; the number of failed runs goes to FOLDER/failed
 directed_runs = mkdir -p $(2) && $(call directed_list,$(1),$(2)/rtl.f) && failed=0; \
     for test in $(DIRECTED_TESTS); do \
-        timeout 120 $(SIMULATE) --timescale 1ns/1ps --top params_tb -f $(2)/rtl.f $(DIRECTED_MODELS) \
+        timeout 120 $(SIMULATE) --timescale 1ns/1ps --top params_tb $(DIRECTED_DEFINES) -f $(2)/rtl.f $(DIRECTED_MODELS) \
             $(DIRECTED_BENCH) +test=$$test +period_ns=1.111 > $(2)/$$test.log 2>&1; status=$$?; \
         if [ $$status -eq 0 ] && [ "$$(sed '/^[[:space:]]*$$/d' $(2)/$$test.log | tail -n 1)" = "BENCH PASS" ]; then \
             echo "PASS directed run $$test"; \

@@ -611,10 +611,17 @@ module params_tb;
 
   // Refused setup on a due record: 4,095 setups fill one record, the period tick makes it due,
   // and a setup of a new QP is refused at the flow limit. The walker must still visit it.
+  // With the walker's mend (WALKER_HOLD) the refused setup holds the due candidate of its slot for
+  // one more slot, so the walk after it runs one slot later.
+`ifdef WALKER_HOLD
+  localparam int WALKER_HOLDS = 1;
+`else
+  localparam int WALKER_HOLDS = 0;
+`endif
   localparam int LIMIT_SET = 31;
   localparam int LIMIT_TICK = 4200;
   localparam int LIMIT_REFUSED = 4202;
-  localparam int LIMIT_EVENT = 4240;
+  localparam int LIMIT_EVENT = 4240 + WALKER_HOLDS;
 
   int expected_counter[12];
 
@@ -638,7 +645,7 @@ module params_tb;
     ticks_between(r, 4095, LIMIT_REFUSED);
 
     // the walker reaches the record in the first slot after the tick whose candidate it is
-    visit_slot = LIMIT_TICK + (record - LIMIT_TICK % 1024 + 1024) % 1024;
+    visit_slot = LIMIT_TICK + (record - LIMIT_TICK % 1024 + 1024) % 1024 + WALKER_HOLDS;
     if (visit_slot <= LIMIT_REFUSED || visit_slot >= LIMIT_EVENT) fail("bench: walker visit out of place");
     issue = issue_edge(visit_slot);
     increase(r, age_of(r.last, now_at(visit_slot)), issue);
@@ -650,7 +657,7 @@ module params_tb;
     visit_rate = share_of(r);
 
     // the event's way must leave the candidate of its slot free, or WALKER_BLOCKED counts it too
-    if (LIMIT_EVENT % 4 == record % 4) fail("bench: event slot blocks the walker");
+    if ((LIMIT_EVENT - WALKER_HOLDS) % 4 == record % 4) fail("bench: event slot blocks the walker");
     plan_command(LIMIT_EVENT, OP_EVENT, 0, key, 0, 0, "event after the visit");
     live_event(r, LIMIT_EVENT, 0, 0);
     expect_flow(LIMIT_EVENT, share_of(r), record, 1);
