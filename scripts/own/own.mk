@@ -104,6 +104,9 @@ own-case-scan: $(OWN)/cells.v
 	@echo "== case: one flop passed over in the netlist"
 	@$(call own_case,scan_bypass)
 	@$(call own_fails,$(call scan_check,$(OWN_DEF),$(OWN_CASES)/scan_bypass.v,$(OWN_CASES)),scan_bypass,chains)
+	@echo "== case: a port gate that takes scan_mode through one inverter"
+	@$(call own_case,inverted_mode)
+	@$(call own_fails,$(call scan_check,$(OWN_CASES)/inverted_mode.def,$(OWN_NETLIST),$(OWN_CASES)),inverted_mode,chains)
 own-case-reset: $(OWN)/cells.v
 	@echo "== case: an output flop without reset"
 	@$(call own_case,unreset_output)

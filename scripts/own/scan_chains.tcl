@@ -1,7 +1,9 @@
 source [file dirname [info script]]/load_layout.tcl
 set block [load_design def]
 
-# nets that carry scan_mode, through repeaters
+# nets that carry scan_mode, through repeaters; repair can put a pair of inverters into the
+# mode net, so inverters are followed too, and a net counts only where it carries scan_mode
+# itself (an even number of inversions from the port)
 proc repeater {inst} {
     regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
 }
@@ -15,15 +17,18 @@ proc output_net {inst} {
     return "NULL"
 }
 set mode_nets {}
-set pending [list [[$block findBTerm scan_mode] getNet]]
+set seen_mode {}
+set pending [list [list [[$block findBTerm scan_mode] getNet] 0]]
 while {[llength $pending]} {
-    set pending [lassign $pending net]
-    if {$net eq "NULL" || [dict exists $mode_nets [$net getName]]} continue
-    dict set mode_nets [$net getName] 1
+    set pending [lassign $pending entry]
+    lassign $entry net parity
+    if {$net eq "NULL" || [dict exists $seen_mode "[$net getName] $parity"]} continue
+    dict set seen_mode "[$net getName] $parity" 1
+    if {$parity == 0} { dict set mode_nets [$net getName] 1 }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [repeater $inst] && ![inverting $inst]} {
-            lappend pending [output_net $inst]
+        if {[$iterm isInputSignal] && [repeater $inst]} {
+            lappend pending [list [output_net $inst] [expr {($parity + [inverting $inst]) % 2}]]
         }
     }
 }
@@ -125,5 +130,6 @@ close $table
 close $order
 puts "chains hold $chained of $scan_flops scan flops"
 if {$faults || $chained != $scan_flops} {
-    error "the layout does not hold eight whole chains"
+    result scan_chains_traced [expr {8 - $faults}]/8 0 \
+        "the layout does not hold eight whole chains: $faults broken, $chained of $scan_flops scan flops chained"
 }
