@@ -82,16 +82,18 @@ Layout
 ------
 
 The part is laid out in ``build/compact_power/flow`` by the project's flow
-scripts with the compact part's settings (``make compact-power``). Two
-settings differ. Placement runs ``flow/place_ways.tcl``, and the tree is
-held to the compact part's tree-stage latencies on placement wires
-(``TREE_CORE_LATENCY`` 241.9 ps and ``TREE_CFG_LATENCY`` 250.5 ps), so that
-the insertion stays within 10 ps of release 1.5's.
+scripts with the compact part's settings (``make compact-power``). Three
+settings differ. Placement runs ``flow/place_ways.tcl``, the tree is held
+to the compact part's tree-stage latencies on placement wires
+(``TREE_CORE_LATENCY`` 241.9 ps and ``TREE_CFG_LATENCY`` 250.5 ps), and
+its sinks are clustered 30 within 60 um in place of 20 within 40 um, which
+gave a tree of seven levels on the mended RTL; so the insertion stays
+within 10 ps of release 1.5's.
 
 Each pair of table ways faces one channel of 23.888 um between the macros'
 pin edges. The vertical layers give 663 tracks on M3, 497 on M5 and 373 on
 M7 across it, about 860 on M3 and M5 after the router's quarter reserve. In
-the final global route 559 and 462 nets cross the tops of the western and
+the final global route of run ``compact-power-1.6`` 559 and 462 nets cross the tops of the western and
 eastern channels (release 1.4: 459 and 470). The command and walker results
 and the match record (349 nets) reach every way, at the read-data pins for
 forwarding and at the write-data pins for the write multiplexers. The two
@@ -114,6 +116,12 @@ in each way's region as well, global route left 121 M6 edges over the
 reserve, because every shared bus crossed over the middle ways a second
 time at the read-data pins. Fixing the capture flip-flops at their read-data
 pins left 568. The trials are in the run record ``compact-power-trial``.
+With this placement the layout before the walker's mend (run
+``compact-power-1.6``) left no M6 or M7 edge over the reserve; the layout
+with the mend (run ``compact-power-walker``) leaves eight on M6 over the
+channel edges of ways 1 and 2 (x = 102 to 104 um and 137 to 138 um, y = 75
+to 80 um), each with free tracks, under hold buffers' nets
+and write-data nets that reach all four ways.
 
 The spare grid keeps release 1.4's pitch, mix and group names (31 groups,
 496 cells, all free), and the part's list is

@@ -145,7 +145,7 @@ Layout
 
 The grade is laid out by the 900 MHz flow in its own build folder
 (``build/g1``), on its own RTL copy (``build/g1/src``, made with the change
-order's patches) and constraints. Its settings are given to the flow scripts
+order's patches and the walker's mend) and constraints. Its settings are given to the flow scripts
 as variables. The 900 MHz builds set none and run exactly the commands they
 ran before. Their DEFs rebuilt after the scripts took variables are
 identical, byte for byte, to those before.
@@ -172,14 +172,24 @@ identical, byte for byte, to those before.
      - as built (246.7 ps)
      - at least 246.7 ps, root delayed by whole buffers
      - the top balances its tree to the block's insertion delay
+   * - tree sink clusters
+     - 20 sinks within 40 um
+     - 40 sinks within 80 um
+     - with 20 within 40 the grade's tree took seven levels and came out
+       266.2 ps on placement wires, with 30 within 60 251.0 ps, with 40
+       within 80 245.7 ps (run ``g1-walker``)
+   * - mean ``clk_cfg`` latency after the tree, placement wires
+     - ``clk_core``'s
+     - at least 250.7 ps, release 1.1's
+     - the top balances its tree to the block's insertion delay
    * - tree skew target, hold margin, density
      - 30 ps, 20 ps, 0.62
      - unchanged
      - hold is as at 900 MHz, and the floorplan is the same
 
-The grade's tree came out at 245.4 ps on placement wires, within the 5 ps
-tolerance of the setting, so no delay buffer was added. ``clk_cfg`` is
-delayed to ``clk_core``'s mean latency by three buffers, as at 900 MHz.
+The grade's tree came out at 245.7 ps on placement wires, within the 5 ps
+tolerance of the setting, so no delay buffer was added; ``clk_cfg`` came
+out at 248.4 ps.
 
 The check of the drop-in (``make g1-insertion``) measures the mean register
 latency of each clock at SS and at FF on extracted wires, on the grade's
@@ -188,10 +198,11 @@ layout and on release 1.1's, and fails when any differs by more than 10 ps.
 Results
 -------
 
-Run ``g1-1.2`` (commit ce52095) gave SIGNOFF PASS for the grade's
-configuration, with the outline, pins and pin order held to the 900 MHz
-routed layout. The figures below come from that run and from the own checks
-on the same layout.
+Run ``g1-1.2`` (commit ce52095) gave SIGNOFF PASS for the grade as
+released, and run ``g1-walker`` (layout built at commit b269810) for the
+grade as built now, with the walker's mend, each with the outline, pins and
+pin order held to the 900 MHz routed layout. The figures below come from
+those runs and from the own checks on the same layouts.
 
 .. list-table::
    :header-rows: 1
@@ -199,31 +210,41 @@ on the same layout.
    * - Figure
      - 900 MHz (run ``eco-1.1``)
      - 1.0 GHz (run ``g1-1.2``)
+     - 1.0 GHz with the mend (run ``g1-walker``)
    * - setup at SS
      - +124.9 ps
      - +80.6 ps
+     - +64.4 ps
    * - hold, worst corner
      - +17.0 ps
+     - +16.5 ps
      - +16.5 ps
    * - throughput in the workload run
      - 450.05 M/s
      - 500 M/s
+     - 500 M/s
    * - power in the workload run (estimate)
      - 47.1 mW
      - 52.3 mW
+     - 52.2 mW
    * - static IR drop, worst rail (estimate)
      - 1.00%
+     - 1.11%
      - 1.11%
    * - standard-cell area without fill
      - 5,417 um2
      - 5,428 um2
+     - 5,447 um2
    * - mean insertion, ``clk_core`` SS and FF
      - 215.1, 125.1 ps
      - 216.8, 125.1 ps
+     - 213.1, 124.8 ps
    * - mean insertion, ``clk_cfg`` SS and FF
      - 216.1, 124.4 ps
      - 208.8, 119.3 ps
+     - 215.9, 123.0 ps
 
-The worst setup path is still in the share divider, now 81 ps better than
-in the trial. Power and IR drop take the SRAM powers of the specification,
+In run ``g1-1.2`` the worst setup path was in the share divider, 81 ps
+better than in the trial; in run ``g1-walker`` it is the port budget path
+from ``ing_valid`` into the queue head. Power and IR drop take the SRAM powers of the specification,
 scaled with the clock, and are estimates.

@@ -505,13 +505,15 @@ provide.
 
 Release 1.2 adds a speed grade with ``clk_core`` at 1.0 GHz and ``clk_cfg``
 at 500 MHz, divided from ``clk_core`` and synchronous to it as above. Its
-function, ports, pins, pin order, outline, supply pins and scan chains are
-those of the 900 MHz part, so it takes the same place at the top. Its views
+ports, pins, pin order, outline, supply pins and scan chains are those of
+the 900 MHz part, so it takes the same place at the top, and its function
+is release 1.1's with the walker's mend (interface, section Increase-timer
+walker). Its views
 are built by ``make g1-views`` into ``build/g1/views`` from the grade's final
 layout in ``build/g1/flow``, with the same checks, and the abstract, timing
 models and hand-off constraints are committed in ``views/1g/``. The abstract
 is identical to the 900 MHz one. The figures in this section come from the
-grade's layout built from commit ce52095.
+grade's layout built from commit b269810, which carries the walker's mend.
 
 .. list-table::
    :header-rows: 1
@@ -533,22 +535,22 @@ grade's layout built from commit ce52095.
      - 1.0 ns, 50.0%
    * - mean ``clk_core`` insertion, SS and FF
      - 215.1 ps, 125.1 ps
-     - 216.8 ps, 125.1 ps
+     - 213.1 ps, 124.8 ps
    * - mean ``clk_cfg`` insertion, SS and FF
      - 216.1 ps, 124.4 ps
-     - 208.8 ps, 119.3 ps
+     - 215.9 ps, 123.0 ps
    * - ``clk_core`` skew, SS and FF
      - 36.6 ps, 31.0 ps
-     - 33.9 ps, 23.9 ps
+     - 32.9 ps, 21.6 ps
    * - SRAM clock pins, SS
      - 102.3 to 232.1 ps
-     - 135.8 to 264.7 ps
+     - 102.7 to 238.5 ps
    * - timing models' ``clk_core`` tree path, SS, TT, FF
      - 235.4, 176.3, 144.6 ps
-     - 264.3, 191.9, 151.3 ps
+     - 232.1, 171.4, 138.7 ps
    * - timing models' minimum ``clk_core`` period, SS
      - 1,000.4 ps
-     - 941.5 ps
+     - 929.9 ps
    * - ``TIMER_PRESCALER`` reset value 6187
      - tick 13.75 us
      - tick 12.376 us; write 6874 for 13.75 us
@@ -557,13 +559,12 @@ The insertion figures are the mean register latency on extracted wires, as
 in the clock table above, measured on release 1.1's layout and the grade's
 by ``make g1-insertion``, which fails on a difference of more than 10 ps.
 A top balanced to the 900 MHz block's mean insertion therefore takes the
-grade unchanged. The timing models' tree path is the latest clock sink,
-which in the grade is an SRAM clock pin 28 ps later than the latest
-flip-flop. A top whose tree builder balances a block to that path rather
-than to the mean gives the grade about 29 ps less insertion at SS than the
-900 MHz part, and must be balanced by hand.
+grade unchanged. The timing models' tree path at SS is 3.3 ps shorter in
+the grade than in the 900 MHz part and its mean 2.0 ps shorter, so a top
+whose tree builder balances a block to that path rather than to the mean
+gives the grade within 1.3 ps of the 900 MHz part's insertion.
 
-The grade draws 52.3 mW in the workload run, against 47.1 mW at 900 MHz,
+The grade draws 52.2 mW in the workload run (run ``g1-walker``), against 47.1 mW at 900 MHz,
 and its static drop is 1.11% (VSS, 1.10% on VDD) with the supply ideal along
 every M7 pin. Both take the specification's SRAM powers at 1.0 GHz (3.34 mW
 for each 256x128 macro and 2.23 mW for each 256x64 macro) and are estimates.
@@ -571,10 +572,10 @@ for each 256x128 macro and 2.23 mW for each 256x64 macro) and are estimates.
 The port budgets are the 900 MHz ones in nanoseconds, so the logic outside
 the block has the same time on every interface and the block takes the
 whole of the shorter period. The hand-off constraints of the grade name
-``u_issue.key_q[61]$_DFF_P_/CLK`` (``clk_core``) and
-``u_regs.timer_prescaler_value[9]$_DFF_P_/CLK`` (``clk_cfg``) as reference
-pins, resolved on the grade's layout at SS (217.2 and 209.4 ps against tree
-means of 217.2 and 209.2 ps). They declare the grade's periods, 1.000 and 2.000 ns,
+``u_rate.walker_result_q[105]$_DFF_P_/CLK`` (``clk_core``) and
+``u_regs.step_additive_value[6]$_DFFE_PP_/CLK`` (``clk_cfg``) as reference
+pins, resolved on the grade's layout at SS (213.5 and 216.2 ps against
+tree means of 213.5 and 216.2 ps). They declare the grade's periods, 1.000 and 2.000 ns,
 since release 1.3. The copy in tag ``v1.2`` declares the 900 MHz periods and
 must not be used for the grade.
 
@@ -846,12 +847,13 @@ changed layout by ``make compact-eco-spare-list``, marks the two in use:
 Compact part with exact table-way clock gates, release 1.6
 ----------------------------------------------------------
 
-Release 1.6 is release 1.5's function with each table way's SRAM clock gate
-opened by its exact chip enable, described in ``doc/compact_power.rst``. It
+Release 1.6 is release 1.5's function with the walker's mend and with each
+table way's SRAM clock gate opened by its exact chip enable, described in ``doc/compact_power.rst``. It
 is a drop-in for release 1.5: the outline, the pins and their shapes, the pin
-order, the registers and the port behaviour cycle for cycle are release
-1.5's, which sign-off's ``[frozen]`` table holds against release 1.5's final
-layout (``ports``, ``pins``, ``pin_order``, ``outline``). The part is
+order, the registers and the port behaviour cycle for cycle, apart from the
+walker's choice of candidate (the walker's mend), are release 1.5's, and
+sign-off's ``[frozen]`` table holds the first four against release 1.5's
+final layout (``ports``, ``pins``, ``pin_order``, ``outline``). The part is
 synthesized and laid out again, so the cells, the clock tree and the
 spare-cell places are new. Its views are built by ``make
 compact-power-views`` into ``build/compact_power/views`` and committed in
@@ -867,24 +869,24 @@ compact-eco-figures``) and the timing models' checks.
      - Release 1.6
    * - mean ``clk_core`` insertion, SS and FF
      - 211.1 ps, 122.0 ps
-     - 219.9 ps, 127.2 ps
+     - 212.0 ps, 124.8 ps
    * - mean ``clk_cfg`` insertion, SS and FF
      - 216.6 ps, 123.8 ps
-     - 222.2 ps, 127.6 ps
+     - 224.7 ps, 128.6 ps
    * - ``clk_core`` skew, SS and FF
      - 43.2 ps, 26.1 ps
-     - 37.1 ps, 25.9 ps
+     - 37.7 ps, 23.8 ps
    * - ``clk_cfg`` skew, SS and FF
      - 4.2 ps, 5.5 ps
-     - 26.7 ps, 15.3 ps
+     - 6.7 ps, 4.4 ps
    * - timing models' ``clk_core`` and ``clk_cfg`` tree path, SS
      - 235.1 ps, 221.3 ps
-     - 238.4 ps, 237.2 ps
+     - 234.3 ps, 241.3 ps
    * - timing models' minimum ``clk_cfg`` period, SS
      - 655.9 ps
-     - 575.2 ps
+     - 591.6 ps
 
-The mean insertion of each clock is within 8.8 ps of release 1.5's at SS and
+The mean insertion of each clock is within 8.1 ps of release 1.5's at SS and
 FF, so the top's tree needs no change (``make compact-power-insertion``).
 
 The scan chains keep their number (eight), their ports and their clocks, but
@@ -892,8 +894,8 @@ a new synthesis and placement restitched them by location, so the top
 generates its test patterns again for release 1.6.
 
 The power of the part and of each group and macro is in the run record
-``compact-power-1.6``. The table ways' gates open in 38.1% to 43.5% of the
-workload's cycles, exactly as their chip enables, against 60.8% to 64.3% in
+``compact-power-walker``. The table ways' gates open in 38.0% to 43.5% of the
+workload's cycles, exactly as their chip enables, against 60.9% to 64.3% in
 release 1.5 (``make compact-power-duty``).
 
 The part holds 496 spare cells in 31 groups on release 1.4's grid, pitch,

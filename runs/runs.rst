@@ -262,3 +262,21 @@ trials ``scan1`` and ``bal1`` to ``bal6`` share the record
      - 0
      - 0
      - 5,562
+   * - ``g1-walker``
+     - b269810
+     - 1.0 GHz grade with the walker's mend, GDS and full sign-off (SIGNOFF PASS with --record)
+     - +64.4
+     - 0
+     - +16.5
+     - 12 (0 short of tracks)
+     - 0
+     - 5,447
+   * - ``compact-power-walker``
+     - b269810
+     - release 1.6 with the walker's mend, GDS and full sign-off (SIGNOFF PASS with --record; the reserve check failed with 8 M6 edges, and the own scan check's trace, mended, then passed)
+     - +115.6
+     - 0
+     - +17.2
+     - 8 (0 short of tracks)
+     - 0
+     - 5,494

@@ -16,19 +16,19 @@ dce,timed_endpoints,31592
 dce,wire_length_um,284313
 dce_1g,bench_latency_cycles,13
 dce_1g,bench_throughput_meps,500
-dce_1g,cell_area_um2,5427.89
+dce_1g,cell_area_um2,5446.69
 dce_1g,core_area_um2,25219.4
 dce_1g,die_area_um2,26650.4
 dce_1g,excepted_endpoints,0
 dce_1g,exceptions,4
-dce_1g,hold_slack_ns,0.0165
+dce_1g,hold_slack_ns,0.016492
 dce_1g,latency_spread_cycles,0
 dce_1g,period_ns,1
-dce_1g,power_mw,52.3052
-dce_1g,setup_slack_ns,0.08059
-dce_1g,synth_cells,25566
-dce_1g,timed_endpoints,31592
-dce_1g,wire_length_um,287078
+dce_1g,power_mw,52.1904
+dce_1g,setup_slack_ns,0.064375
+dce_1g,synth_cells,26269
+dce_1g,timed_endpoints,31596
+dce_1g,wire_length_um,296142
 dce_compact,bench_latency_cycles,13
 dce_compact,bench_throughput_meps,450.05
 dce_compact,cell_area_um2,5620.42
@@ -63,20 +63,20 @@ dce_compact_eco,timed_endpoints,31608
 dce_compact_eco,wire_length_um,292824
 dce_compact_power,bench_latency_cycles,13
 dce_compact_power,bench_throughput_meps,450.05
-dce_compact_power,cell_area_um2,5562.2
+dce_compact_power,cell_area_um2,5494.36
 dce_compact_power,core_area_um2,19320.2
 dce_compact_power,die_area_um2,20575.3
 dce_compact_power,die_aspect,1.6
 dce_compact_power,excepted_endpoints,0
 dce_compact_power,exceptions,5
-dce_compact_power,hold_slack_ns,0.016327
+dce_compact_power,hold_slack_ns,0.017155
 dce_compact_power,latency_spread_cycles,0
 dce_compact_power,period_ns,1.111
-dce_compact_power,power_mw,33.2302
-dce_compact_power,setup_slack_ns,0.095097
-dce_compact_power,synth_cells,29247
-dce_compact_power,timed_endpoints,31613
-dce_compact_power,wire_length_um,311344
+dce_compact_power,power_mw,33.0105
+dce_compact_power,setup_slack_ns,0.115598
+dce_compact_power,synth_cells,29212
+dce_compact_power,timed_endpoints,31618
+dce_compact_power,wire_length_um,301822
 dce_eco,bench_latency_cycles,13
 dce_eco,bench_throughput_meps,450.05
 dce_eco,cell_area_um2,5417.42

@@ -14,61 +14,75 @@ smaller outline (release 1.4). Release 1.5 is release 1.4 with one
 metal-only change that closes the ingress port at the edge that clears
 `ENABLE`. Release 1.6 is release 1.5's function with each table way's
 SRAM clock gate opened by its exact chip enable, laid out again in release
-1.5's place. Releases 1.0 to 1.3 drop into the same place at the top, and
+1.5's place. Release 1.6 and the 1.0 GHz grade as built now carry the
+walker's mend, with which a due record whose way is busy in its slot is
+looked at again in the next slot. Releases 1.0 to 1.3 drop into the same place at the top, and
 releases 1.4 to 1.6 into a smaller one. Being flat, its flat timing is the
 level's own timing.
 
-![routed layout of the compact part, release 1.6](runs/compact-power-1.6/routed.png)
+![routed layout of the compact part, release 1.6 with the walker's mend (run compact-power-walker)](runs/compact-power-walker/routed.png)
 
 ## Status
+
+The walker's mend. In releases 1.0 to 1.5, in release 1.6 as laid out
+first and in the 1.0 GHz grade as tagged in release 1.2, the walker's
+candidate moves on in every slot, so a due record whose way the command of
+its candidate slot reads waits a whole pass of 1,024 slots, and traffic in
+step with the walk can keep it from the walker until its age comes round;
+a CNP 128 ticks after a cut then raises the rate. The interface's errata
+name the fault for those releases. In release 1.6 and the 1.0 GHz grade as
+built now, a due candidate whose way is busy stays the candidate for one
+more slot, once (`walker/rtl.patch`, applied last on each part's copy;
+interface, section Increase-timer walker, and its stated limit). The
+testbench's model takes the same rule, and the walker run adds the two
+blocked-record cases, each checking the blocked record's update after
+every period tick and the cut (`walker/bench.patch`). They pass on both
+parts and fail on each without the RTL mend (`make walker-bench-case`:
+record 320 gets no update after any of 31 ticks and its CNP sends rate
+49168 in place of the cut to 16420). Both parts were laid out again from an
+empty build folder at commit b269810 and signed off with their locked
+limits: the grade in run `g1-walker` (SIGNOFF PASS in 1,501 s with
+`--record`; the insertion check, tick run, walker cases and own checks
+passed) and release 1.6 in run `compact-power-walker` (SIGNOFF PASS in
+1,406 s with `--record`; the insertion check, three proofs, duty run, path,
+spare-cell and walker checks passed, each with its case). In release 1.6's
+target two own checks failed: the global-route reserve (8 M6 edges against
+0, open below) and the own scan check, whose chain trace stopped at a
+scan-mode inverter pair that repair had made; the trace was mended (commit
+a73641e) and then passed on the same layout with a new failing case.
+Release 1.6's synthesized and placed netlists are proved against its RTL
+in its own build folder by CI (`make compact-power-ci-layout`), which also
+runs its flow through placement, the floorplan check with its cases and
+sign-off's early check on its placed DEF.
 
 Release 1.6 is the power recovery of the compact part, described in
 [doc/compact_power.rst](doc/compact_power.rst). Each table way's SRAM clock
 gate, now the super-low-Vt `ICGx8DC`, opens on the way's exact chip enable,
 decoded from the back-pointer banks' read data with the flip-flop terms ORed
-first (`compact_power/rtl.patch` on a copy in `build/compact_power/src`).
-The gates open in 38.1% to 43.5% of the workload's cycles, as their chip
-enables, against 60.8% to 64.3% in release 1.5. Three proofs bound the
-change, each with a failing case: the gate enable covers the chip enable on
-a top that holds both units, each enable implies release 1.5's and its own
-chip enable, and the RTL equals release 1.5's with every table gate held
-open. The part is laid out again in `build/compact_power/flow` in release
-1.5's outline, pins, grid and spare grid. Global placement keeps each way's
-input cells on its side of its channel and every other cell out of the
-channels, which leaves no gcell edge over the router's reserve on M6 or M7
-(release 1.4: 18). Keeping the capture and forwarding cells there as well,
-as the review proposed, left 121 such edges, and fixing the capture
+first (`compact_power/rtl.patch`, then the walker's mend, on a copy in
+`build/compact_power/src`). The gates open in 38.0% to 43.5% of the
+workload's cycles, as their chip enables, against 60.9% to 64.3% in release
+1.5 (run `compact-power-walker`). Three proofs bound the change, each with
+a failing case: the gate enable covers the chip enable on a top that holds
+both units, each enable implies release 1.5's and its own chip enable, and
+the RTL equals release 1.5's with the walker's mend with every table gate
+held open. The part is laid out again in `build/compact_power/flow` in
+release 1.5's outline, pins, grid and spare grid. Global placement keeps
+each way's input cells on its side of its channel and every other cell out
+of the channels; the layout before the mend left no gcell edge over the
+router's reserve on M6 or M7 (release 1.4: 18), and the layout with the
+mend leaves 8 on M6. Keeping the capture and forwarding cells there as
+well, as the review proposed, left 121 such edges, and fixing the capture
 flip-flops at their pins left 568 (run `compact-power-trial`). Its figures
 are in the first table below.
 
-The part's configuration passes: the second whole run of
-`signoff run -j 4 signoff/dce_compact_power.toml --record` (run
-`compact-power-1.6`, commit e5ddeec, the layout of commit b82b427) gave
-SIGNOFF PASS in 3,875 s, 31 checks passed with the five faults caught, and
-wrote the part's row of figures to `runs/signoff.csv`. The first whole run
-on the same layout had failed `faults` (4 of 5: the directed runs' clean
-copy lacked the new clock gate's model, fixed in b82b427) and `record` (no
-row yet). Three more DRC draws (`--seed` 2 to 4) passed.
-
-Release run (run `release-1.6`, commit c1b2766, a fresh clone beside the
-locked files with an empty build folder and an empty HOME): `make signoff`
-laid out all seven parts and ran four sign-off streams side by side.
-`dce`, `dce_eco`, `dce_1g`, `dce_compact`, `dce_compact_eco` and
-`dce_compact_power` gave SIGNOFF PASS with `lock` and `record` passed, and
-every own check, case, equivalence job, insertion check, tick run, proof,
-spare-cell check, duty run and gate-level run of those streams passed; the
-low-power part's run in the second stream had not ended when this commit
-was made, so `make signoff` did not reach its end and its time is not
-known. A separate `make lp-signoff` on a copy of the clone's build folder had passed every check up to `goals` and was in `faults` at the same time. `signoff run signoff/dce_compact_power.toml --release`
-gave SIGNOFF PASS in 4,279 s on a second fresh clone with a copy of the
-first clone's build folder. The clone's final DEFs of releases 1.0 to 1.5
-are identical, by SHA-256, to release 1.5's, and release 1.6's to run
-`compact-power-1.6`'s. The tag `v1.6` is not set, since `make signoff` did
-not run to its end, so release 1.6 is **not yet released**. A first release
-attempt on fadaeb0 stopped when two streams re-made the same source copy at
-once; commit c1b2766 replaces a source copy only when its content changes.
-CI (`.ci/run`, empty HOME, clean checkout of e5ddeec) passed in 1,105 s;
-CI was not run on c1b2766 before this commit.
+Release 1.6 is **not released**: the tag `v1.6` is not set. The release
+run `release-1.6` (commit c1b2766, before the mend) laid out all seven
+parts on a fresh clone and gave SIGNOFF PASS for six configurations and
+for `--release` of the part, but `make signoff` did not reach its end, and
+its layouts of release 1.6 and the grade are not the ones built now. No
+release run has been made on the mended parts. CI (`.ci/run`, empty HOME,
+clean checkout of b269810) passed in 866 s.
 
 Release 1.5 is a metal-only change order on release 1.4's routed database,
 described in [doc/compact_eco.rst](doc/compact_eco.rst). In releases 1.0 to
@@ -186,7 +200,9 @@ for `clk_core` at 1.0 ns and `clk_cfg` at 2.0 ns. Its constraints are made
 by make from the 900 MHz ones, with the two periods alone changed. Its
 outline, pins and pin order are those of the 900 MHz layout, and its mean
 clock insertion is within 7.3 ps of release 1.1's at SS and FF. The port
-budgets stay in nanoseconds. The RTL is unchanged.
+budgets stay in nanoseconds. The RTL is unchanged in the tag; the grade as
+built now carries the walker's mend, and its figures are in the table of
+run `g1-walker` below.
 
 The 1.0 GHz grade is **signed off**: run `g1-1.2` at commit ce52095 gave
 SIGNOFF PASS for `signoff/dce_1g.toml`, with the locked limits of the grade,
@@ -221,32 +237,33 @@ The 900 MHz figures below come from run `eco-1.1` and its own checks. The
 outline is fixed for both grades: a die of 206.496 x 129.060 um
 (26,650.4 um2) around a core of 202.176 x 124.740 um (25,219.4 um2).
 
-### Compact 900 MHz with exact table-way gates, release 1.6
+### Compact 900 MHz with exact table-way gates and the walker's mend, release 1.6
 
-The figures below come from run `compact-power-1.6` (layout of commit
-b82b427; the second whole run, at commit e5ddeec, gave the same sign-off
-figures), sign-off's timing tables of that run, and the own checks on the
-same layout.
+The figures below come from run `compact-power-walker` (layout built at
+commit b269810, sign-off with `--record`), sign-off's timing tables of that
+run, and the checks of `make compact-power-signoff` and the own checks on
+the same layout (own checks with the scan trace of commit a73641e).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Power in the workload, TT (estimate) | <= 34.0 mW | 33.23 mW (release 1.5: 35.41) | compact-power-1.6 |
-| Way-enable path group, setup at SS | >= +20 ps | +199.4 ps | compact-power-1.6 |
-| Way-enable path group, hold at FF | >= 0 | +79.1 ps | compact-power-1.6 |
-| Share divider's own worst path, setup at SS | >= +87.6 ps | +136.6 ps | compact-power-1.6 |
-| Setup at SS, 5% OCV, both modes | >= 0 | +95.1 ps | compact-power-1.6 |
-| Hold at SS and FF | >= 0 | +16.3 ps (FF) | compact-power-1.6 |
-| Hold at the 848 macro input pins, FF | >= 0 | +22.7 ps (`u_bptr.banks[0]` `addr_in[7]`; release 1.5: +23.3), setup into them +149.1 ps at SS (release 1.5: +117.2), from the timing tables of the second whole run on the same layout | compact-power-1.6 |
-| gcell edges over the router's reserve, M6 and M7 | 0 | 0 and 0 (release 1.4: 18 on M6) | compact-power-1.6 |
-| Mean insertion against release 1.5, SS and FF | within 10 ps | `clk_core` +8.8 and +5.2 ps, `clk_cfg` +5.6 and +3.8 ps | compact-power-1.6 |
-| Ports, pins, pin order, outline against release 1.5 | no change | no change (`frozen`) | compact-power-1.6 |
-| Static IR drop, SLVT share, straps on M6 and M7 | <= 3%; <= 28%; <= 25% each | passed (`ir`); 6.18%; 7.11% and 6.35% | compact-power-1.6 |
-| Shapes above M7 | none | none | compact-power-1.6 |
-| DRC | no class beyond a stock block's, four draws | four draws of 46 of 228 windows (default, `--seed` 2 to 4), clean | compact-power-1.6 |
-| Scan chains, four-state reset | 8, no unknown output | 8 of 8, 0 unknown | compact-power-1.6 |
-| Faults caught | every `[[fault]]` | 5 of 5 (second whole run; 4 of 5 in the first, whose clean copy lacked the gate's model) | compact-power-1.6 |
-| Coverage, mutants all and control | >= 90%; >= 85%, >= 70% | 100%; 96.7%, 90.0% | compact-power-1.6 |
-| Cells | at most 52,000 | 29,247 in sign-off's synthesis | compact-power-1.6 |
+| Power in the workload, TT (estimate) | <= 34.0 mW | 33.01 mW (release 1.5: 35.41) | compact-power-walker |
+| Way-enable path group, setup at SS | >= +20 ps | +142.7 ps | compact-power-walker |
+| Way-enable path group, hold at FF | >= 0 | +87.2 ps | compact-power-walker |
+| Share divider's own worst path, setup at SS | >= +87.6 ps | +120.0 ps | compact-power-walker |
+| Setup at SS, 5% OCV, both modes | >= 0 | +115.6 ps | compact-power-walker |
+| Hold at SS and FF | >= 0 | +17.2 ps (FF) | compact-power-walker |
+| Hold at the 848 macro input pins, FF | >= 0 | +23.6 ps (`u_bptr.banks[2]` `wd_in[9]`; release 1.5: +23.3), setup into them +132.6 ps at SS (release 1.5: +117.2) | compact-power-walker |
+| gcell edges over the router's reserve, M6 and M7 | 0 | **8** and 0, all with free tracks (release 1.4: 18 on M6); a listed miss | compact-power-walker |
+| Mean insertion against release 1.5, SS and FF | within 10 ps | `clk_core` +0.9 and +2.8 ps, `clk_cfg` +8.1 and +4.8 ps | compact-power-walker |
+| Ports, pins, pin order, outline against release 1.5 | no change | no change (`frozen`) | compact-power-walker |
+| Walker's blocked-record cases | pass; fail without the mend | pass (bench and gate level); fail on the unmended walker | compact-power-walker |
+| Static IR drop, SLVT share, straps on M6 and M7 | <= 3%; <= 28%; <= 25% each | 0.71%; 4.26%; 7.11% and 6.35% | compact-power-walker |
+| Shapes above M7 | none | none | compact-power-walker |
+| DRC | no class beyond a stock block's | 46 of 228 windows (default draw), clean | compact-power-walker |
+| Scan chains, four-state reset | 8, no unknown output | 8 of 8, 0 unknown | compact-power-walker |
+| Faults caught | every `[[fault]]` | 5 of 5 | compact-power-walker |
+| Coverage, mutants all and control | >= 90%; >= 85%, >= 70% | 100%; 96.7%, 90.0% | compact-power-walker |
+| Cells | at most 52,000 | 29,212 in sign-off's synthesis | compact-power-walker |
 
 ### Compact 900 MHz, release 1.5
 
@@ -355,6 +372,37 @@ largest allowed depth. The first plan of about 50,000 cells was not met by any
 allowed depth, and nothing was added to reach a size. Sign-off's
 `synth_cells` of the 1.1 run (26,262) counts the patched RTL synthesized
 anew, the netlist that its `equiv` check compares with, not the layout.
+
+### 1.0 GHz grade with the walker's mend, as built now
+
+The figures below come from run `g1-walker` (layout built at commit
+b269810, sign-off with `--record`) and the checks of `make g1-signoff` on
+the same layout.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup at SS, 5% OCV, 1.0 ns | >= 0 | +64.4 ps (`ing_valid`, port budget; release 1.2: +80.6) | g1-walker |
+| Hold at SS and FF | >= 0 | +16.5 ps | g1-walker |
+| Slew, capacitance, fanout | Liberty and SDC | no miss | g1-walker |
+| Throughput in the workload | >= 500 M/s | 500 M/s | g1-walker |
+| Latency, every command type | <= 14 cycles, no spread | 13 cycles, spread 0 | g1-walker |
+| Static IR drop | <= 3% | 1.11% | g1-walker |
+| Power in the workload (estimate) | none | 52.19 mW (release 1.2: 52.31) | g1-walker |
+| Frozen ports, pins, pin order, outline against the 900 MHz layout | no change | no change | g1-walker |
+| Mean clock insertion against release 1.1, SS and FF | within 10 ps | within 2.0 ps | own check, g1-walker |
+| Timer tick at 1.0 ns, reset value and 6874 | 12,376 ns and 13,750 ns | 12,376 ns and 13,750 ns | own run, g1-walker |
+| Walker's blocked-record cases | pass; fail without the mend | pass (bench and gate level); fail on the unmended walker | g1-walker |
+| Faults caught | every `[[fault]]` | 2 of 2 | g1-walker |
+| Coverage, lines and branches | >= 90% | 100% and 100% | g1-walker |
+| Mutants, all and control | >= 85%, >= 70% | 100%, 90% | g1-walker |
+| DRC | no class beyond a stock block's | 55 of 273 windows (default draw), clean | g1-walker |
+| SLVT share of instances | <= 28% | 6.30% | own check, g1-walker |
+| Straps on M6 and M7 tracks | <= 25% each | 7.14% and 6.20% | own check, g1-walker |
+| Outline | the 900 MHz die | 1.600, 55.4% final | own check, g1-walker |
+| Clock-gated flip-flops | >= 85% | 98.9% | own check, g1-walker |
+| Scan chains | 8, shift through each | 8 of 8 | own check, g1-walker |
+| Four-state reset | no unknown control output | 0 unknown | own check, g1-walker |
+| Cells | at most 52,000 | 26,269 in sign-off's synthesis | g1-walker |
 
 ### 1.0 GHz, release 1.2
 
@@ -466,11 +514,13 @@ Open items and known weaknesses:
   estimates, as are power and IR drop, which take the specification's SRAM
   powers.
 - 1.0 GHz grade: DRC ran on four draws of 55 of 273 windows (default and
-  `--seed` 2 to 4), with no violation; undrawn windows were not checked.
-  The grade's timing models give a `clk_core` tree path 29 ps longer at SS
-  than the 900 MHz models (264.3 against 235.4 ps), because one SRAM clock
-  pin is the latest sink; the mean register insertion, which the top
-  balances to, is within 7.3 ps (`doc/integration.rst`). The timer tick
+  `--seed` 2 to 4) in release 1.2 and on the default draw alone in run
+  `g1-walker`, with no violation; undrawn windows were not checked. In
+  release 1.2 the timing models gave a `clk_core` tree path 29 ps longer at
+  SS than the 900 MHz models (264.3 against 235.4 ps), because one SRAM
+  clock pin was the latest sink; in the grade as built now it is 232.1 ps
+  and the mean register insertion is within 2.0 ps of release 1.1's
+  (`doc/integration.rst`). The timer tick
   run measures with `INCREASE_PERIOD` at 1 and all 1,024 records valid, so a
   fault that tied the tick to the period setting would not show there.
 - The grade's sign-off takes about 35 minutes, 23 of them in its two faults,
@@ -494,10 +544,11 @@ Open items and known weaknesses:
   900 MHz periods, because the views took the 900 MHz constraints for every
   part. The views now take each build's own, and `views/1g` holds the grade's
   at 1.0 ns (review row G6). The tag `v1.2` keeps the old file.
-- The part's `files.synth` is the netlist written after the spare cells went
-  in, so sign-off's `equiv` check compares the layout from placement on; the
-  synthesis and the placed netlist are proved against the RTL by the
-  project's equivalence job in CI, and sign-off's `rtl` check compares the
+- The low-power and compact parts' `files.synth` is the netlist written
+  after the spare cells went in, so sign-off's `equiv` check compares the
+  layout from placement on. Each laid-out part's synthesized and placed
+  netlists are proved against its RTL by the project's equivalence job in
+  CI, in its own build folder, and sign-off's `rtl` check compares the
   final netlist with the RTL.
 - Release 1.6: the capture and forwarding cells of the table ways are not
   on their way's side of the channel, as review row P2's fix asks; with
@@ -505,23 +556,46 @@ Open items and known weaknesses:
   `compact-power-trial`). Only the ways' input cells are kept there, and only
   during global placement, so the hold buffers on the ways' inputs and the
   spare groups are not grouped.
-- Release 1.6: the mean `clk_core` insertion at SS is 8.8 ps over release
-  1.5's, 1.2 ps inside the 10 ps bound, and the `clk_cfg` skew at SS is
-  26.7 ps against 4.2 ps.
-- Release 1.6: the share divider's worst path gains 48.1 ps of data path
-  and 8.7 ps of clock over release 1.5's, through differently mapped first
-  stages (the netlist was synthesized again) and two fewer full adders in
-  its ripple; how much comes from the mapping and how much from the wires
-  was not separated, and release 1.3's path was not read
-  (`runs/compact-power-1.6`).
+- Release 1.6: global route leaves 8 gcell edges over the router's
+  reserve on M6 (target 0), over the channel edges of ways 1 and 2, each
+  with free tracks; detailed routing ended with no violation (pending row
+  `compact-power-reserve`, run `compact-power-walker`). The nets there are
+  hold buffers' and write-data nets that reach all four ways. The layout
+  before the mend had none; tree settings of 20/40 and 40/80 on the same
+  placement gave 17 and 16, and no placement or hold-repair change was
+  tried.
+- Release 1.6: the mean `clk_cfg` insertion at SS is 8.1 ps over release
+  1.5's, 1.9 ps inside the 10 ps bound.
+- Walker's mend: the hold is once. A due record whose way is read by the
+  commands of both its candidate slot and the next waits for the next pass,
+  so a stream that reads a way in two slots running in step with the walk
+  can still keep a record from the walker; the interface states this limit
+  rather than the issue's "whatever the phase of the traffic". Holding until
+  the way is free stopped the whole walk under one busy destination and
+  failed the walker run's check of review row S4. The blocked-record cases
+  check one stream period (every fourth slot) and three refused setups, not
+  other phases.
+- Walker's mend: on the unmended walker the walker run fails 142 checks:
+  the cases' four summary lines, which `make walker-bench-case` requires,
+  and the model's comparisons of flow and record updates and counters,
+  which fail wherever the mended model expects a hold. The target allows
+  no other failure, but it does not show the cases failing against a model
+  that otherwise matches the unmended walk.
+- Release 1.6 and the mended grade: DRC ran on the default draw only (46
+  of 228 and 55 of 273 windows), with no violation; no further `--seed`
+  draws and no release run were made on these layouts.
+- Release 1.6: in the layout before the mend the share divider's worst
+  path gained 48.1 ps of data path and 8.7 ps of clock over release 1.5's,
+  through differently mapped first stages and two fewer full adders; how
+  much came from the mapping and how much from the wires was not separated
+  (`runs/compact-power-1.6`). The mended layout's divider path (+120.0 ps)
+  was not read in full.
 - Release 1.6: sign-off's mutant check leaves one survivor of all mutants
   on the part's RTL, a late-enable term stuck at 1 in way 0 that widens the
   gate after a teardown; the bench cannot see it at the ports, and the
   implication proof's case makes the same change in all four ways, not the
   single-way mutant. Control survivors: the capture gate's enable stuck at 1
   and `s_axi_wvalid` stuck at 1 in the register unit's write accept.
-- Release 1.6: DRC ran on four draws of 46 of 228 windows (default and
-  `--seed` 2 to 4), with no violation; undrawn windows were not checked.
 - Release 1.6: the part's path check (`make compact-power-paths`) reads the
   flow's extraction, which gives the divider about 16 ps less than
   sign-off's, so its divider bound is release 1.5's figure on the same
@@ -548,8 +622,8 @@ its stage checks and the floorplan and scan check, the equivalence checks
 of the synthesized and the placed netlist (only a proof passes) with the
 job's finding cases, and sign-off's early check on the placed DEF. For the
 1.0 GHz grade it runs the same set (`make g1-ci`): sign-off's function
-checks at 1.0 ns (mutants are left out while the grade's RTL is release
-1.1's, which the change order's run already mutates), the constraint rule
+checks at 1.0 ns with mutants, since the walker's mend makes its RTL differ
+from release 1.1's, the constraint rule
 and its case, the timer tick run and its case, the grade's flow through
 placement with its checks, and the equivalence proofs and early check on
 the grade's netlists. The grade's pins come from the routed 900 MHz layout,
@@ -559,7 +633,8 @@ adds the gate enable proof with its case and the spare-cell check with its
 cases on the placed DEF. The part's pins come from release 1.1's final
 layout, which CI also builds. For the compact part it runs its flow through
 placement with the stage and floorplan checks and their cases (the released
-parts' ranges must fail it), the spare-cell check with its cases on the
+parts' ranges must fail it), the equivalence proofs of its synthesized and
+placed netlists, the spare-cell check with its cases on the
 placed DEF, the two directed runs and their case, and sign-off's early check
 on the placed DEF; its function checks are release 1.3's, on the same RTL.
 Its pins come from release 1.3's final layout, which CI also builds.
@@ -568,11 +643,16 @@ change's patched copy, since its RTL differs from release 1.4's, and the
 testbench case on release 1.4's RTL (`make compact-eco-ci-function`).
 For release 1.6 it runs sign-off's function checks with mutants on the
 part's copy and the three proofs with their cases (`make
-compact-power-ci-function`). `make ci` runs these as five streams side by
+compact-power-ci-function`), and the part's flow through placement with the
+floorplan check and its cases, the equivalence proofs of its synthesized
+and placed netlists with its RTL in its own build folder, and sign-off's
+early check on its placed DEF (`make compact-power-ci-layout` and
+`compact-power-ci-early`). `make ci` runs these as six streams side by
 side (function checks, the change order's function checks, release 1.6's
-function checks and proofs, layouts, early checks), sign-off's checks
-with six jobs; a stream that rebuilds a source folder waits until the
-function checks that read it have ended. `make g1-ci` and `make lp-ci` run one part's set in
+function checks and proofs, layouts up to the compact part's, release 1.6's
+layout, early checks), sign-off's checks with six jobs; a stream that
+rebuilds a source folder waits until the function checks that read it have
+ended, and the source copies that two streams make are written first. `make g1-ci` and `make lp-ci` run one part's set in
 sequence.
 
 | Command | What it does |
@@ -580,11 +660,13 @@ sequence.
 | `make` | the layout to GDS, with pictures after placement, tree and routing |
 | `make signoff` | rebuilds every layout to GDS with its views, then runs four streams side by side, each sign-off run on four cores: `signoff run` on `signoff/dce.toml` and `signoff/dce_eco.toml`, the change's equivalence job and the own checks on the change's layout; the 1.0 GHz grade's (`make g1-signoff`); the compact part's (`make compact-signoff`) and release 1.5's (`make compact-eco-signoff`); and release 1.6's (`make compact-power-signoff`) followed by the low-power part's (`make lp-signoff`) |
 | `make compact-power`, `make compact-power-views` | release 1.6 to GDS in `build/compact_power/flow`, and its hand-off views in `build/compact_power/views` |
-| `make compact-power-signoff` | `signoff run signoff/dce_compact_power.toml`, the insertion check against release 1.5, the three proofs, the duty run, the reserve check, the enable and divider paths, the floorplan case, the spare-cell check and the own checks with the clock figures, each with its case |
+| `make compact-power-signoff` | `signoff run signoff/dce_compact_power.toml`, the insertion check against release 1.5, the three proofs, the duty run, the reserve check, the enable and divider paths, the floorplan case, the spare-cell check, the walker's cases on the unmended walker and the own checks with the clock figures, each with its case |
+| `make compact-power-ci-layout`, `make compact-power-ci-early` | release 1.6's part of CI: the flow through placement with the floorplan check and its cases, the equivalence proofs of the synthesized and placed netlists, and sign-off's early check on the placed DEF |
+| `make walker-bench-case` | the walker run on copies of the grade and release 1.6 without the walker's RTL mend, which must fail with the blocked-record cases' own lines (part of `g1-signoff` and `compact-power-signoff`) |
 | `make compact-power-spare-list` | release 1.6's spare-cell list (`doc/compact_power_spare_cells.rst`) |
 | `make compact-power-groups`, `make compact-power-groups-case` | power by group (clock, sequential, combinational, macros) from the last `dce_compact_eco` and `dce_compact_power` sign-off runs' tables of instances, and its case that fails |
 | `make g1`, `make g1-views` | the 1.0 GHz grade to GDS in `build/g1/flow`, and its hand-off views in `build/g1/views` |
-| `make g1-signoff` | `signoff run signoff/dce_1g.toml`, the insertion check, the timer tick run with their cases, and the own checks on the grade's layout |
+| `make g1-signoff` | `signoff run signoff/dce_1g.toml`, the insertion check, the timer tick run with their cases, the walker's cases on the unmended walker, and the own checks on the grade's layout |
 | `make g1-trial` | release 1.1's layout timed under the grade's constraints |
 | `make lp`, `make lp-views` | the low-power part to GDS in `build/lp/flow`, and its hand-off views in `build/lp/views` |
 | `make lp-signoff` | `signoff run signoff/dce_lp.toml`, the insertion check, the gate enable proof, the spare-cell check with their cases, the duty run and the own checks on the part's layout |
