@@ -150,6 +150,11 @@ in 8b19936.
 The unmended walker in the same bench (``make
 walker-bench-case-compact-power``) fails both cases as on the grade.
 
-Not run for this record: DRC draws other than the default, ``make
-signoff`` on a fresh clone, and ``--release``. The layout picture is
+Three more DRC draws on the same layout (``signoff run -j 4
+signoff/dce_compact_power.toml --only drc --seed N`` for N = 2 to 4, each
+with its own ``--out``) passed, each on 46 of the 228 windows, with 22,614,
+23,268 and 23,612 markers in the 13 rules that stock blocks break too.
+
+Not run for this record: ``make signoff`` on a fresh clone, and
+``--release``. The layout picture is
 ``routed.png``.

@@ -69,6 +69,11 @@ The flow's own summary of the layout::
    5_2_route: wns 0.0 tns 0.0 hold 19.1 area 13873.6 drc 0 antenna 0
    6_final: wns 0.0 tns 0.0 hold 17.9 area 13873.6
 
+Three more DRC draws on the same layout (``signoff run -j 4
+signoff/dce_1g.toml --only drc --seed N`` for N = 2 to 4, each with its
+own ``--out``) passed, each on 55 of the 273 windows, with 26,522, 26,771
+and 26,144 markers in the 13 rules that stock blocks break too.
+
 Global route ended with 12 tracks of overflow, all on edges with free
 tracks, and detailed routing with no violation. The hand-off views built
 from this layout are identical to the copies in ``views/1g/`` committed in

@@ -82,7 +82,7 @@ parts on a fresh clone and gave SIGNOFF PASS for six configurations and
 for `--release` of the part, but `make signoff` did not reach its end, and
 its layouts of release 1.6 and the grade are not the ones built now. No
 release run has been made on the mended parts. CI (`.ci/run`, empty HOME,
-clean checkout of b269810) passed in 866 s.
+clean clone of f4d63a4, nothing else running) passed in 619 s.
 
 Release 1.5 is a metal-only change order on release 1.4's routed database,
 described in [doc/compact_eco.rst](doc/compact_eco.rst). In releases 1.0 to
@@ -259,7 +259,7 @@ the same layout (own checks with the scan trace of commit a73641e).
 | Walker's blocked-record cases | pass; fail without the mend | pass (bench and gate level); fail on the unmended walker | compact-power-walker |
 | Static IR drop, SLVT share, straps on M6 and M7 | <= 3%; <= 28%; <= 25% each | 0.71%; 4.26%; 7.11% and 6.35% | compact-power-walker |
 | Shapes above M7 | none | none | compact-power-walker |
-| DRC | no class beyond a stock block's | 46 of 228 windows (default draw), clean | compact-power-walker |
+| DRC | no class beyond a stock block's, four draws | four draws of 46 of 228 windows (default, `--seed` 2 to 4), clean | compact-power-walker |
 | Scan chains, four-state reset | 8, no unknown output | 8 of 8, 0 unknown | compact-power-walker |
 | Faults caught | every `[[fault]]` | 5 of 5 | compact-power-walker |
 | Coverage, mutants all and control | >= 90%; >= 85%, >= 70% | 100%; 96.7%, 90.0% | compact-power-walker |
@@ -395,7 +395,7 @@ the same layout.
 | Faults caught | every `[[fault]]` | 2 of 2 | g1-walker |
 | Coverage, lines and branches | >= 90% | 100% and 100% | g1-walker |
 | Mutants, all and control | >= 85%, >= 70% | 100%, 90% | g1-walker |
-| DRC | no class beyond a stock block's | 55 of 273 windows (default draw), clean | g1-walker |
+| DRC | no class beyond a stock block's, four draws | four draws of 55 of 273 windows (default, `--seed` 2 to 4), clean | g1-walker |
 | SLVT share of instances | <= 28% | 6.30% | own check, g1-walker |
 | Straps on M6 and M7 tracks | <= 25% each | 7.14% and 6.20% | own check, g1-walker |
 | Outline | the 900 MHz die | 1.600, 55.4% final | own check, g1-walker |
@@ -514,8 +514,8 @@ Open items and known weaknesses:
   estimates, as are power and IR drop, which take the specification's SRAM
   powers.
 - 1.0 GHz grade: DRC ran on four draws of 55 of 273 windows (default and
-  `--seed` 2 to 4) in release 1.2 and on the default draw alone in run
-  `g1-walker`, with no violation; undrawn windows were not checked. In
+  `--seed` 2 to 4) in release 1.2 and in run `g1-walker`, with no
+  violation; undrawn windows were not checked. In
   release 1.2 the timing models gave a `clk_core` tree path 29 ps longer at
   SS than the 900 MHz models (264.3 against 235.4 ps), because one SRAM
   clock pin was the latest sink; in the grade as built now it is 232.1 ps
@@ -581,9 +581,10 @@ Open items and known weaknesses:
   which fail wherever the mended model expects a hold. The target allows
   no other failure, but it does not show the cases failing against a model
   that otherwise matches the unmended walk.
-- Release 1.6 and the mended grade: DRC ran on the default draw only (46
-  of 228 and 55 of 273 windows), with no violation; no further `--seed`
-  draws and no release run were made on these layouts.
+- Release 1.6 and the mended grade: DRC ran on four draws each (default
+  and `--seed` 2 to 4; 46 of 228 and 55 of 273 windows a draw), with no
+  violation; undrawn windows were not checked, and no release run was made
+  on these layouts.
 - Release 1.6: in the layout before the mend the share divider's worst
   path gained 48.1 ps of data path and 8.7 ps of clock over release 1.5's,
   through differently mapped first stages and two fewer full adders; how
