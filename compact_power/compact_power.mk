@@ -2,7 +2,7 @@
 # synthesized and laid out again in release 1.5's outline
 CPOW := build/compact_power
 CPOW_SRC := $(CPOW)/src
-CPOW_PATCHES := $(CECO_PATCHES) compact_power/rtl.patch $(WALKER_PATCHES)
+CPOW_PATCHES := $(CECO_PATCHES) compact_power/rtl.patch $(CPOW_WALKER_PATCHES)
 
 .PHONY: compact-power-source
 # release 1.5's patched copy with the new enables on top, and its design description
@@ -22,7 +22,7 @@ CPOW_RTL = $(addprefix $(CPOW_SRC)/,$(shell python3 -c 'import json; print(" ".j
 # the walker's mend the compact part's clusters of 20 sinks within 40 um gave a tree of seven
 # levels and 259.5 ps, and clusters of 30 within 60 um six levels and 240.7 ps.
 CPOW_FLOW := $(CPOW)/flow
-CPOW_SETTINGS := $(COMPACT_SETTINGS) FLOW_TREE_CORE_LATENCY=241.9 FLOW_TREE_CFG_LATENCY=250.5 \
+CPOW_SETTINGS := $(COMPACT_SETTINGS) FLOW_TREE_CORE_LATENCY=241.9 FLOW_TREE_CFG_LATENCY=241.0 \
     FLOW_TREE_CLUSTER_SIZE=30 FLOW_TREE_CLUSTER_DIAMETER=60
 cpow_make = $(MAKE) --no-print-directory BUILD=$(CPOW_FLOW) RTL="$(CPOW_RTL)" SDC_SHIFT=$(LP_SDC)/dce_shift.sdc \
     PLACE_SCRIPT=flow/place_ways.tcl $(CPOW_SETTINGS)
@@ -47,7 +47,7 @@ compact-power-make: compact-power-inputs
 .PHONY: compact-power-directed
 compact-power-directed: LP_SRC = $(CPOW_SRC)
 compact-power-directed: DIRECTED_MODELS += tests/models/ICGx8DC_ASAP7_75t_SL.v
-compact-power-directed: DIRECTED_DEFINES = $(call simulate_define,WALKER_HOLD)
+compact-power-directed: DIRECTED_DEFINES = $(call simulate_define,WALKER_WAYS)
 compact-power-directed: compact-power-source
 	@$(call directed_runs,$(CPOW_SRC),$(CPOW)/directed); [ "$$(cat $(CPOW)/directed/failed)" = 0 ]
 include tests/compact_power/checks.mk

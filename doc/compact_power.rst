@@ -17,11 +17,17 @@ RTL
 
 The RTL is release 1.5's (the released RTL with the change order's, the
 low-power part's and release 1.5's patches) with ``compact_power/rtl.patch``
-and then the walker's mend (``walker/rtl.patch``) applied, on a copy in
-``build/compact_power/src`` (``make compact-power-source``). With the mend a
-due candidate whose way is busy stays the candidate for one more slot
-(interface, section Increase-timer walker). The testbench is release 1.5's
-with ``walker/bench.patch``, which gives the model the same rule and adds the
+and then the walker's mend (``walker/compact_power.patch``) applied, on a
+copy in ``build/compact_power/src`` (``make compact-power-source``). With the
+mend the walker keeps a pointer for each way: a candidate whose way is busy
+waits for the first slot that leaves its way free, and a spare way reads
+another way's record meanwhile (interface, section Increase-timer walker).
+The spare way's read depends on the lookup's way, so its macro clock opens
+on the picked entry's decoded way in the last gate, beside the way's own
+enable. The proofs and the duty run compare with release 1.5's RTL with the
+grade's form of the mend (``walker/rtl.patch``), whose gate enable from
+flip-flops names the candidate's way. The testbench is release 1.5's with
+``walker/bench.patch``, which gives the model the same rule and adds the
 blocked-record cases.
 
 A table way's chip enable is high on a read of the way, a write and the

@@ -649,12 +649,17 @@ fix. Runs named here are the ``+test=`` runs of the testbench.
        after a cut raises the rate. Rows S4 and S5 rested on a visit in
        every period.
      - serious
-     - A due candidate whose way is busy stays the candidate for one more
-       slot, once, so that a way busy in every slot still holds the walk of
-       the other ways for only one slot at each of its due records (row S4).
-       The stated limit counts the held slots. The model takes the same
+     - The walker keeps a pointer for each way, a turn and a spare way. The
+       candidate, at the turn's way and pointer, waits for the first slot
+       that leaves its way free, whatever the phase of the traffic, while
+       the spare way reads another way's record in each slot in which the
+       candidate's way is busy, so that a way busy in every slot stops only
+       the walk of its own records (row S4). The stated limit counts the
+       slots in which the candidate's way is busy. The model takes the same
        rule. Releases 1.0 to 1.5 and the grade as tagged in release 1.2 keep
        the fault, which the interface lists as an erratum.
      - ``walker``: cases 1 (reset values, one event every fourth slot) and 2
        (three refused setups in the candidate slots), which fail on the
-       unmended walker (``make walker-bench-case``)
+       unmended walker (``make walker-bench-case``), and 3 (refused setups
+       in two slots running), which fails on a walk that holds a due
+       candidate for one slot, once (``make walker-bench-case-hold``)

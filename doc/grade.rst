@@ -10,8 +10,9 @@ that layout's. Releases 1.0 and 1.1 stay as released, and the same checkout
 builds and signs off all three.
 
 The grade as built now also carries the walker's mend (``walker/rtl.patch``,
-applied after the change order's patch), with which a due candidate whose
-way is busy stays the candidate for one more slot (interface, section
+applied after the change order's patch): a pointer for each way, with which
+a candidate whose way is busy waits for the first slot that leaves its way
+free while a spare way goes on reading the other ways (interface, section
 Increase-timer walker). The grade as tagged in release 1.2 keeps the fault
 that the interface's erratum names. The testbench takes
 ``walker/bench.patch``, which gives the model the same rule and adds the

@@ -340,32 +340,41 @@ and an accepted setup mark their way most recently used. The walker does not.
 Increase-timer walker
 ---------------------
 
-Each record has a due bit. A period tick sets every due bit. In every slot
-the walker has a candidate record, with an index from 0 to 1023 (set =
-index / 4, way = index mod 4). The candidate of the first slot after a reset
-of the engine is record 0, and the candidate of each later slot is the record
-with the next index, modulo 1024, after the candidate of the slot before. A
-candidate that is due before the command of its slot and whose way is not
-free stays the candidate for the next slot, once. A record whose way is busy
-in its slot is therefore looked at again in the next slot, whatever the
-phase of the traffic, and a way that is busy in every slot holds the walk for
-one slot at each due record of that way. After the command of slot n, if
-any, the walker visits the candidate when all of these hold:
+Each record has a due bit. A period tick sets every due bit. A record has an
+index from 0 to 1023 (set = index / 4, way = index mod 4). The walker keeps
+a pointer for each way, a set from 0 to 255, a turn, which is a way, and a
+spare pointer, which is a way too; a reset of the engine sets all of them to
+0. In each slot the candidate is the record at the turn's way and that way's
+pointer, and the spare way is the spare pointer's way, or the way after it,
+modulo 4, when that is the turn's way. In slot n the walker reads:
 
-* its way is free in slot n (see below),
+* the candidate, when its way is free in slot n (see below). The turn then
+  moves to the next way, modulo 4, and the pointer of the candidate's way to
+  the next set, modulo 256;
+* otherwise the record at the spare way and its pointer, when the spare way
+  is free in slot n. That pointer moves to the next set, the spare pointer
+  moves to the way after the spare way, and the turn stays;
+* otherwise no record, and the turn and the pointers stay.
+
+Without commands the walker reads the records in index order, one a slot,
+from record 0 after a reset of the engine. A candidate whose way is busy
+stays the candidate until the first slot that leaves its way free, whatever
+the phase of the traffic, and the spare way goes on reading the other ways
+meanwhile. After the command of slot n, if any, the walker visits the record
+that it reads when all of these hold:
+
 * its due bit is set,
 * the record is valid.
 
 A visit applies the increase rule, clears the due bit, counts in
 ``WALKER_VISITS`` and sends a record update (``egr_flow`` = 0, ``egr_qp`` = 0)
-with the record's index, generation and share. A candidate whose way is free
+with the record's index, generation and share. A record that the walker reads
 but which is not due or not valid has its due bit cleared and is not visited.
 A candidate that is due but whose way is not free counts in
 ``WALKER_BLOCKED`` and stays due, unless the command of slot n writes the
 candidate record itself. That slot is not counted.
 
-The way of the candidate is free in slot n unless the command of slot n reads
-it. A setup reads all four ways. An event or a teardown reads all four ways
+A way is free in slot n unless the command of slot n reads it. A setup reads all four ways. An event or a teardown reads all four ways
 when the command of slot n - 1 was a setup of the same QP that found the QP's
 entry empty. An event or a teardown whose entry was cleared by a stale event
 of the same QP in slot n - 1 reads the way that the entry named before.
@@ -552,8 +561,8 @@ decrease window of the same length.
      - walker visits
    * - 0x128
      - ``WALKER_BLOCKED``
-     - slots in which a due candidate's way was not free, other than slots
-       whose own command writes the candidate record
+     - slots in which the walker's candidate was due and its way was not
+       free, other than slots whose own command writes the candidate record
    * - 0x12C
      - ``EGRESS_UPDATES``
      - cycles with ``egr_valid`` high, counted at the edge that samples
@@ -693,10 +702,9 @@ the new record's flows.
 
 The age is exact only for a record written at least once in 63 ticks. After
 each period tick the walker reaches every record within 1,023 + B slots, B
-being the slots in that time in which it holds a candidate (at most one for
-each record), unless the commands read the record's way in both slots in
-which it is the candidate. Such a record waits for the next pass. The age is
-therefore exact while ``INCREASE_PERIOD`` +
-ceil((1023 + B) / (``TIMER_PRESCALER`` + 1)) is 63 or less and no record's
-way is read in both of its candidate slots in every pass for that long. A
-setup reads all four ways. The reset values give 4 + 1 for any B.
+being the slots in that time in which the command reads the way of the
+walker's candidate. The age is therefore exact while ``INCREASE_PERIOD`` +
+ceil((1023 + B) / (``TIMER_PRESCALER`` + 1)) is 63 or less. A setup reads
+all four ways, and a way read in every slot holds the turn: its records then
+wait, while the spare way reads those of the other three ways. The reset
+values give 4 + 1 while B is at most 5,165.

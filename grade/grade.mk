@@ -153,11 +153,12 @@ g1-ci-early:
 	signoff run signoff/dce_1g.toml --early $(G1_FLOW)/3_3_repair.def -j $(CI_JOBS) --out build/signoff/ci.g1.early
 
 # the grade's sign-off, its drop-in insertion check and tick run with their cases, the walker's
-# cases on the unmended walker, and the own checks on its layout
+# cases on the unmended walker and on a walk that holds a candidate once, and the own checks on its
+# layout
 g1-signoff: g1 g1-views
 	status=0; signoff run $(SIGNOFF_JOBS) signoff/dce_1g.toml || status=$$?; \
 	$(MAKE) --no-print-directory g1-insertion g1-insertion-case || status=1; \
 	$(MAKE) --no-print-directory g1-tick g1-tick-case || status=1; \
-	$(MAKE) --no-print-directory walker-bench-case-grade || status=1; \
+	$(MAKE) --no-print-directory walker-bench-case-grade walker-bench-case-hold || status=1; \
 	$(MAKE) --no-print-directory own-g1 || status=1; \
 	exit $$status

@@ -18,7 +18,7 @@ cpow_implies_proof = yosys -p "read_verilog -lib $(CPOW_MODELS); \
 # case_source FOLDER,PATCH: the part's copy under FOLDER/src with PATCH applied to its RTL patch
 cpow_case_source = rm -rf $(1) && mkdir -p $(1)/compact_power && cp compact_power/rtl.patch $(1)/compact_power/ && \
     patch -s -p1 -d $(1) < $(2) && \
-    $(MAKE) --no-print-directory compact-power-source CPOW_SRC=$(1)/src CPOW_PATCHES="$(CECO_PATCHES) $(1)/compact_power/rtl.patch $(WALKER_PATCHES)"
+    $(MAKE) --no-print-directory compact-power-source CPOW_SRC=$(1)/src CPOW_PATCHES="$(CECO_PATCHES) $(1)/compact_power/rtl.patch $(CPOW_WALKER_PATCHES)"
 
 .PHONY: compact-power-gate-proof compact-power-gate-proof-case compact-power-implies-proof \
     compact-power-implies-proof-case compact-power-exact-proof-case
@@ -92,7 +92,7 @@ CPOW_EQ_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 # hold SOURCE,COPY: the RTL with the four table wrappers' clock_enable tied to 1
 cpow_hold = rm -rf $(2) && mkdir -p $(2) && cp -r $(1)/rtl $(2)/rtl && \
-    sed -i "s/[.]clock_enable(clock_enable)/.clock_enable(1'b1)/" $(2)/rtl/dce_table.v && \
+    sed -i "s/[.]clock_enable(clock_enable[^)]*)/.clock_enable(1'b1)/" $(2)/rtl/dce_table.v && \
     [ $$(grep -c "[.]clock_enable(1'b1)" $(2)/rtl/dce_table.v) -eq 4 ] && \
     [ $$(grep -c "[.]clock_enable(" $(2)/rtl/dce_table.v) -eq 4 ]
 
@@ -167,7 +167,7 @@ compact-power-duty-case:
 	cp compact_power/rtl.patch $(CPOW_CHECK)/duty_case/compact_power/
 	patch -s -p1 -d $(CPOW_CHECK)/duty_case < tests/cases/faults/compact_power_no_walker_term.patch
 	@if $(MAKE) --no-print-directory compact-power-duty CPOW_CHECK=$(CPOW_CHECK)/duty_case CPOW_SRC=$(CPOW_CHECK)/duty_case/src \
-	    CPOW_PATCHES="$(CECO_PATCHES) $(CPOW_CHECK)/duty_case/compact_power/rtl.patch $(WALKER_PATCHES)" > $(CPOW_CHECK)/duty_case/make.log 2>&1; then \
+	    CPOW_PATCHES="$(CECO_PATCHES) $(CPOW_CHECK)/duty_case/compact_power/rtl.patch $(CPOW_WALKER_PATCHES)" > $(CPOW_CHECK)/duty_case/make.log 2>&1; then \
 	    echo "FAIL the duty run passed without the walker's term, see $(CPOW_CHECK)/duty_case/make.log"; false; \
 	elif grep -q "^FAIL duty run of release 1.6" $(CPOW_CHECK)/duty_case/make.log && \
 	    ! grep -q "^FAIL duty run of release 1.5" $(CPOW_CHECK)/duty_case/make.log && \

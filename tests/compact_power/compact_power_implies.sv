@@ -5,11 +5,14 @@ module compact_power_implies (
     input clear_active,
     input [3:0] write_enable,
     input [3:0] chip_enable,
-    input [3:0] clock_enable
+    input [3:0] clock_enable,
+    input [3:0] spare_clock_enable
 );
 
-    // release 1.5's table-way gate enable
+    // release 1.5's table-way gate enable, on the walker's candidate; the macro's gate opens on the
+    // way's enable or on the spare way's term
     wire [3:0] released_enable;
+    wire [3:0] gate_enable = clock_enable | spare_clock_enable;
 
     genvar way;
 
@@ -19,11 +22,11 @@ module compact_power_implies (
                 write_enable[way] | clear_active;
 
             always @*
-                assert (!clock_enable[way] || released_enable[way]);
+                assert (!gate_enable[way] || released_enable[way]);
 
             // and no wider than the way's own chip enable
             always @*
-                assert (!clock_enable[way] || chip_enable[way]);
+                assert (!gate_enable[way] || chip_enable[way]);
         end
     endgenerate
 
@@ -36,5 +39,6 @@ bind dce_table compact_power_implies u_implies (
     .clear_active(clear_active),
     .write_enable({ways[3].write_enable, ways[2].write_enable, ways[1].write_enable, ways[0].write_enable}),
     .chip_enable({ways[3].chip_enable, ways[2].chip_enable, ways[1].chip_enable, ways[0].chip_enable}),
-    .clock_enable({ways[3].clock_enable, ways[2].clock_enable, ways[1].clock_enable, ways[0].clock_enable})
+    .clock_enable({ways[3].clock_enable, ways[2].clock_enable, ways[1].clock_enable, ways[0].clock_enable}),
+    .spare_clock_enable(spare_clock_enable)
 );

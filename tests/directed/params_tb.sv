@@ -611,17 +611,26 @@ module params_tb;
 
   // Refused setup on a due record: 4,095 setups fill one record, the period tick makes it due,
   // and a setup of a new QP is refused at the flow limit. The walker must still visit it.
-  // With the walker's mend (WALKER_HOLD) the refused setup holds the due candidate of its slot for
-  // one more slot, so the walk after it runs one slot later.
-`ifdef WALKER_HOLD
-  localparam int WALKER_HOLDS = 1;
-`else
-  localparam int WALKER_HOLDS = 0;
-`endif
+  // In a walk with a pointer for each way (WALKER_WAYS), a slot whose setup reads all four ways
+  // reads no record and the walk goes on in the next slot; otherwise the candidate of slot n is
+  // record n mod 1024.
   localparam int LIMIT_SET = 31;
   localparam int LIMIT_TICK = 4200;
   localparam int LIMIT_REFUSED = 4202;
-  localparam int LIMIT_EVENT = 4240 + WALKER_HOLDS;
+  localparam int LIMIT_EVENT = 4240;
+
+  // the walker's candidate in a slot, with the setups planned before it
+  function int walk_candidate(int slot);
+`ifdef WALKER_WAYS
+    int reads;
+    reads = 0;
+    for (int s = 0; s < slot; s++)
+      if (!(slot_used[s] && slot_op[s] == OP_SETUP)) reads++;
+    return reads % 1024;
+`else
+    return slot % 1024;
+`endif
+  endfunction
 
   int expected_counter[12];
 
@@ -644,8 +653,10 @@ module params_tb;
     slot_update[LIMIT_REFUSED] = 0;
     ticks_between(r, 4095, LIMIT_REFUSED);
 
-    // the walker reaches the record in the first slot after the tick whose candidate it is
-    visit_slot = LIMIT_TICK + (record - LIMIT_TICK % 1024 + 1024) % 1024 + WALKER_HOLDS;
+    // the walker reaches the record in the first slot from the tick on whose candidate it is
+    visit_slot = LIMIT_TICK;
+    while (walk_candidate(visit_slot) != record || (slot_used[visit_slot] && slot_op[visit_slot] == OP_SETUP))
+      visit_slot++;
     if (visit_slot <= LIMIT_REFUSED || visit_slot >= LIMIT_EVENT) fail("bench: walker visit out of place");
     issue = issue_edge(visit_slot);
     increase(r, age_of(r.last, now_at(visit_slot)), issue);
@@ -657,7 +668,7 @@ module params_tb;
     visit_rate = share_of(r);
 
     // the event's way must leave the candidate of its slot free, or WALKER_BLOCKED counts it too
-    if ((LIMIT_EVENT - WALKER_HOLDS) % 4 == record % 4) fail("bench: event slot blocks the walker");
+    if (walk_candidate(LIMIT_EVENT) % 4 == record % 4) fail("bench: event slot blocks the walker");
     plan_command(LIMIT_EVENT, OP_EVENT, 0, key, 0, 0, "event after the visit");
     live_event(r, LIMIT_EVENT, 0, 0);
     expect_flow(LIMIT_EVENT, share_of(r), record, 1);
