@@ -178,7 +178,8 @@ identical, byte for byte, to those before.
      - 40 sinks within 80 um
      - with 20 within 40 the grade's tree took seven levels and came out
        266.2 ps on placement wires, with 30 within 60 251.0 ps, with 40
-       within 80 245.7 ps (run ``g1-walker``)
+       within 80 245.7 ps (run ``g1-walker``); on the per-way walker 40
+       within 80 gave 256.1 ps (run ``g1-ways``)
    * - mean ``clk_cfg`` latency after the tree, placement wires
      - ``clk_core``'s
      - at least 250.7 ps, release 1.1's
@@ -188,9 +189,10 @@ identical, byte for byte, to those before.
      - unchanged
      - hold is as at 900 MHz, and the floorplan is the same
 
-The grade's tree came out at 245.7 ps on placement wires, within the 5 ps
-tolerance of the setting, so no delay buffer was added; ``clk_cfg`` came
-out at 248.4 ps.
+In run ``g1-ways`` the grade's tree came out at 256.1 ps on placement
+wires, over the setting, so no delay buffer was added; ``clk_cfg`` came out
+at 247.9 ps with four. On extracted wires ``clk_core`` is then 7.8 ps over
+release 1.1's at SS, inside the drop-in's 10 ps.
 
 The check of the drop-in (``make g1-insertion``) measures the mean register
 latency of each clock at SS and at FF on extracted wires, on the grade's
@@ -200,7 +202,7 @@ Results
 -------
 
 Run ``g1-1.2`` (commit ce52095) gave SIGNOFF PASS for the grade as
-released, and run ``g1-walker`` (layout built at commit b269810) for the
+released, and run ``g1-ways`` (layout built at commit a88a1c4) for the
 grade as built now, with the walker's mend, each with the outline, pins and
 pin order held to the 900 MHz routed layout. The figures below come from
 those runs and from the own checks on the same layouts.
@@ -211,15 +213,15 @@ those runs and from the own checks on the same layouts.
    * - Figure
      - 900 MHz (run ``eco-1.1``)
      - 1.0 GHz (run ``g1-1.2``)
-     - 1.0 GHz with the mend (run ``g1-walker``)
+     - 1.0 GHz with the mend (run ``g1-ways``)
    * - setup at SS
      - +124.9 ps
      - +80.6 ps
-     - +64.4 ps
+     - +40.7 ps
    * - hold, worst corner
      - +17.0 ps
      - +16.5 ps
-     - +16.5 ps
+     - +16.0 ps
    * - throughput in the workload run
      - 450.05 M/s
      - 500 M/s
@@ -227,7 +229,7 @@ those runs and from the own checks on the same layouts.
    * - power in the workload run (estimate)
      - 47.1 mW
      - 52.3 mW
-     - 52.2 mW
+     - 52.3 mW
    * - static IR drop, worst rail (estimate)
      - 1.00%
      - 1.11%
@@ -235,17 +237,17 @@ those runs and from the own checks on the same layouts.
    * - standard-cell area without fill
      - 5,417 um2
      - 5,428 um2
-     - 5,447 um2
+     - 5,472 um2
    * - mean insertion, ``clk_core`` SS and FF
      - 215.1, 125.1 ps
      - 216.8, 125.1 ps
-     - 213.1, 124.8 ps
+     - 222.9, 130.3 ps
    * - mean insertion, ``clk_cfg`` SS and FF
      - 216.1, 124.4 ps
      - 208.8, 119.3 ps
-     - 215.9, 123.0 ps
+     - 214.6, 123.4 ps
 
 In run ``g1-1.2`` the worst setup path was in the share divider, 81 ps
-better than in the trial; in run ``g1-walker`` it is the port budget path
-from ``ing_valid`` into the queue head. Power and IR drop take the SRAM powers of the specification,
+better than in the trial; in run ``g1-ways`` it is in the share divider
+again (``u_share.first_dividend[8]`` to ``u_share.second_remainder[9]``). Power and IR drop take the SRAM powers of the specification,
 scaled with the clock, and are estimates.

@@ -513,7 +513,8 @@ are built by ``make g1-views`` into ``build/g1/views`` from the grade's final
 layout in ``build/g1/flow``, with the same checks, and the abstract, timing
 models and hand-off constraints are committed in ``views/1g/``. The abstract
 is identical to the 900 MHz one. The figures in this section come from the
-grade's layout built from commit b269810, which carries the walker's mend.
+grade's layout built from commit a88a1c4, which carries the walker's mend
+(run ``g1-ways``).
 
 .. list-table::
    :header-rows: 1
@@ -535,22 +536,22 @@ grade's layout built from commit b269810, which carries the walker's mend.
      - 1.0 ns, 50.0%
    * - mean ``clk_core`` insertion, SS and FF
      - 215.1 ps, 125.1 ps
-     - 213.1 ps, 124.8 ps
+     - 222.9 ps, 130.3 ps
    * - mean ``clk_cfg`` insertion, SS and FF
      - 216.1 ps, 124.4 ps
-     - 215.9 ps, 123.0 ps
+     - 214.6 ps, 123.4 ps
    * - ``clk_core`` skew, SS and FF
      - 36.6 ps, 31.0 ps
-     - 32.9 ps, 21.6 ps
+     - 25.7 ps, 20.0 ps
    * - SRAM clock pins, SS
      - 102.3 to 232.1 ps
-     - 102.7 to 238.5 ps
+     - 121.3 to 254.3 ps
    * - timing models' ``clk_core`` tree path, SS, TT, FF
      - 235.4, 176.3, 144.6 ps
-     - 232.1, 171.4, 138.7 ps
+     - 246.8, 184.4, 149.4 ps
    * - timing models' minimum ``clk_core`` period, SS
      - 1,000.4 ps
-     - 929.9 ps
+     - 972.2 ps
    * - ``TIMER_PRESCALER`` reset value 6187
      - tick 13.75 us
      - tick 12.376 us; write 6874 for 13.75 us
@@ -559,12 +560,12 @@ The insertion figures are the mean register latency on extracted wires, as
 in the clock table above, measured on release 1.1's layout and the grade's
 by ``make g1-insertion``, which fails on a difference of more than 10 ps.
 A top balanced to the 900 MHz block's mean insertion therefore takes the
-grade unchanged. The timing models' tree path at SS is 3.3 ps shorter in
-the grade than in the 900 MHz part and its mean 2.0 ps shorter, so a top
+grade unchanged. The timing models' tree path at SS is 11.4 ps longer in
+the grade than in the 900 MHz part and its mean 7.8 ps longer, so a top
 whose tree builder balances a block to that path rather than to the mean
-gives the grade within 1.3 ps of the 900 MHz part's insertion.
+gives the grade within 3.6 ps of the 900 MHz part's insertion.
 
-The grade draws 52.2 mW in the workload run (run ``g1-walker``), against 47.1 mW at 900 MHz,
+The grade draws 52.3 mW in the workload run (run ``g1-ways``), against 47.1 mW at 900 MHz,
 and its static drop is 1.11% (VSS, 1.10% on VDD) with the supply ideal along
 every M7 pin. Both take the specification's SRAM powers at 1.0 GHz (3.34 mW
 for each 256x128 macro and 2.23 mW for each 256x64 macro) and are estimates.
@@ -572,10 +573,10 @@ for each 256x128 macro and 2.23 mW for each 256x64 macro) and are estimates.
 The port budgets are the 900 MHz ones in nanoseconds, so the logic outside
 the block has the same time on every interface and the block takes the
 whole of the shorter period. The hand-off constraints of the grade name
-``u_rate.walker_result_q[105]$_DFF_P_/CLK`` (``clk_core``) and
-``u_regs.step_additive_value[6]$_DFFE_PP_/CLK`` (``clk_cfg``) as reference
-pins, resolved on the grade's layout at SS (213.5 and 216.2 ps against
-tree means of 213.5 and 216.2 ps). They declare the grade's periods, 1.000 and 2.000 ns,
+``u_walker.due_group[16].bits[11]$_SDFF_PP0_/CLK`` (``clk_core``) and
+``u_regs.timer_prescaler_value[15]$_DFF_P_/CLK`` (``clk_cfg``) as reference
+pins, resolved on the grade's layout at SS (223.3 and 215.0 ps against
+tree means of 222.9 and 214.6 ps). They declare the grade's periods, 1.000 and 2.000 ns,
 since release 1.3. The copy in tag ``v1.2`` declares the 900 MHz periods and
 must not be used for the grade.
 

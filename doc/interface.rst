@@ -374,9 +374,10 @@ A candidate that is due but whose way is not free counts in
 ``WALKER_BLOCKED`` and stays due, unless the command of slot n writes the
 candidate record itself. That slot is not counted.
 
-A way is free in slot n unless the command of slot n reads it. A setup reads all four ways. An event or a teardown reads all four ways
-when the command of slot n - 1 was a setup of the same QP that found the QP's
-entry empty. An event or a teardown whose entry was cleared by a stale event
+A way is free in slot n unless the command of slot n reads it. A setup
+reads all four ways. An event or a teardown reads all four ways when the
+command of slot n - 1 was a setup of the same QP that found the QP's entry
+empty. An event or a teardown whose entry was cleared by a stale event
 of the same QP in slot n - 1 reads the way that the entry named before.
 After an event that found the entry empty, it reads nothing. Otherwise an
 event or a teardown reads the way of its entry if the entry is not empty, and
@@ -390,8 +391,9 @@ due bit. A refused setup changes nothing, so a record that is due stays due
 after a setup refused at the flow limit, and the walker visits it later.
 
 Erratum of releases 1.0 to 1.5, the 1.0 GHz grade of release 1.2 included:
-in these parts the candidate of slot n is record n mod 1024 whether or not
-its way was free in slot n - 1. A due record whose way the command of its
+in these parts the walker has no pointer for each way and no spare way: the
+candidate of slot n is record n mod 1024, whatever the commands, and a slot
+whose command reads the candidate's way reads no record. A due record whose way the command of its
 slot reads waits a whole pass of 1,024 slots, and traffic that reads its way
 in each of its candidate slots (a stream whose period divides 1,024 slots,
 in some of its phases) keeps it from the walker. Its age then comes round

@@ -280,3 +280,12 @@ trials ``scan1`` and ``bal1`` to ``bal6`` share the record
      - 8 (0 short of tracks)
      - 0
      - 5,494
+   * - ``g1-ways``
+     - a88a1c4
+     - 1.0 GHz grade with the per-way walker, GDS and full sign-off (SIGNOFF PASS with --record, views of 11acc4c)
+     - +40.7
+     - 0
+     - +16.0
+     - 15 (0 short of tracks)
+     - 0
+     - 5,472

@@ -16,19 +16,19 @@ dce,timed_endpoints,31592
 dce,wire_length_um,284313
 dce_1g,bench_latency_cycles,13
 dce_1g,bench_throughput_meps,500
-dce_1g,cell_area_um2,5446.69
+dce_1g,cell_area_um2,5471.67
 dce_1g,core_area_um2,25219.4
 dce_1g,die_area_um2,26650.4
 dce_1g,excepted_endpoints,0
 dce_1g,exceptions,4
-dce_1g,hold_slack_ns,0.016492
+dce_1g,hold_slack_ns,0.016034
 dce_1g,latency_spread_cycles,0
 dce_1g,period_ns,1
-dce_1g,power_mw,52.1904
-dce_1g,setup_slack_ns,0.064375
-dce_1g,synth_cells,26269
-dce_1g,timed_endpoints,31596
-dce_1g,wire_length_um,296142
+dce_1g,power_mw,52.2977
+dce_1g,setup_slack_ns,0.040697
+dce_1g,synth_cells,26124
+dce_1g,timed_endpoints,31740
+dce_1g,wire_length_um,291720
 dce_compact,bench_latency_cycles,13
 dce_compact,bench_throughput_meps,450.05
 dce_compact,cell_area_um2,5620.42

@@ -202,7 +202,7 @@ outline, pins and pin order are those of the 900 MHz layout, and its mean
 clock insertion is within 7.3 ps of release 1.1's at SS and FF. The port
 budgets stay in nanoseconds. The RTL is unchanged in the tag; the grade as
 built now carries the walker's mend, and its figures are in the table of
-run `g1-walker` below.
+run `g1-ways` below.
 
 The 1.0 GHz grade is **signed off**: run `g1-1.2` at commit ce52095 gave
 SIGNOFF PASS for `signoff/dce_1g.toml`, with the locked limits of the grade,
@@ -375,34 +375,34 @@ anew, the netlist that its `equiv` check compares with, not the layout.
 
 ### 1.0 GHz grade with the walker's mend, as built now
 
-The figures below come from run `g1-walker` (layout built at commit
-b269810, sign-off with `--record`) and the checks of `make g1-signoff` on
-the same layout.
+The figures below come from run `g1-ways` (layout built at commit a88a1c4,
+views of commit 11acc4c, sign-off with `--record`) and the checks of `make
+g1-signoff` on the same layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 1.0 ns | >= 0 | +64.4 ps (`ing_valid`, port budget; release 1.2: +80.6) | g1-walker |
-| Hold at SS and FF | >= 0 | +16.5 ps | g1-walker |
-| Slew, capacitance, fanout | Liberty and SDC | no miss | g1-walker |
-| Throughput in the workload | >= 500 M/s | 500 M/s | g1-walker |
-| Latency, every command type | <= 14 cycles, no spread | 13 cycles, spread 0 | g1-walker |
-| Static IR drop | <= 3% | 1.11% | g1-walker |
-| Power in the workload (estimate) | none | 52.19 mW (release 1.2: 52.31) | g1-walker |
-| Frozen ports, pins, pin order, outline against the 900 MHz layout | no change | no change | g1-walker |
-| Mean clock insertion against release 1.1, SS and FF | within 10 ps | within 2.0 ps | own check, g1-walker |
-| Timer tick at 1.0 ns, reset value and 6874 | 12,376 ns and 13,750 ns | 12,376 ns and 13,750 ns | own run, g1-walker |
-| Walker's blocked-record cases | pass; fail without the mend | pass (bench and gate level); fail on the unmended walker | g1-walker |
-| Faults caught | every `[[fault]]` | 2 of 2 | g1-walker |
-| Coverage, lines and branches | >= 90% | 100% and 100% | g1-walker |
-| Mutants, all and control | >= 85%, >= 70% | 100%, 90% | g1-walker |
-| DRC | no class beyond a stock block's, four draws | four draws of 55 of 273 windows (default, `--seed` 2 to 4), clean | g1-walker |
-| SLVT share of instances | <= 28% | 6.30% | own check, g1-walker |
-| Straps on M6 and M7 tracks | <= 25% each | 7.14% and 6.20% | own check, g1-walker |
-| Outline | the 900 MHz die | 1.600, 55.4% final | own check, g1-walker |
-| Clock-gated flip-flops | >= 85% | 98.9% | own check, g1-walker |
-| Scan chains | 8, shift through each | 8 of 8 | own check, g1-walker |
-| Four-state reset | no unknown control output | 0 unknown | own check, g1-walker |
-| Cells | at most 52,000 | 26,269 in sign-off's synthesis | g1-walker |
+| Setup at SS, 5% OCV, 1.0 ns | >= 0 | +40.7 ps (share divider; release 1.2: +80.6) | g1-ways |
+| Hold at SS and FF | >= 0 | +16.0 ps | g1-ways |
+| Slew, capacitance, fanout | Liberty and SDC | no miss | g1-ways |
+| Throughput in the workload | >= 500 M/s | 500 M/s | g1-ways |
+| Latency, every command type | <= 14 cycles, no spread | 13 cycles, spread 0 | g1-ways |
+| Static IR drop | <= 3% | 1.11% | g1-ways |
+| Power in the workload (estimate) | none | 52.30 mW (release 1.2: 52.31) | g1-ways |
+| Frozen ports, pins, pin order, outline against the 900 MHz layout | no change | no change | g1-ways |
+| Mean clock insertion against release 1.1, SS and FF | within 10 ps | within 7.8 ps | own check, g1-ways |
+| Timer tick at 1.0 ns, reset value and 6874 | 12,376 ns and 13,750 ns | 12,376 ns and 13,750 ns | own run, g1-ways |
+| Walker's blocked-record cases | pass; 1 and 2 fail without the mend, 3 fails on a hold-once walk | pass (bench and gate level); fail as stated | g1-ways |
+| Faults caught | every `[[fault]]` | 2 of 2 | g1-ways |
+| Coverage, lines and branches | >= 90% | 100% and 100% | g1-ways |
+| Mutants, all and control | >= 85%, >= 70% | 100%, 90% | g1-ways |
+| DRC | no class beyond a stock block's, four draws | four draws of 55 of 273 windows (default, `--seed` 2 to 4), clean | g1-ways |
+| SLVT share of instances | <= 28% | 4.45% | own check, g1-ways |
+| Straps on M6 and M7 tracks | <= 25% each | 7.14% and 6.20% | own check, g1-ways |
+| Outline | the 900 MHz die | 1.600, 55.5% final | own check, g1-ways |
+| Clock-gated flip-flops | >= 85% | 98.9% | own check, g1-ways |
+| Scan chains | 8, shift through each | 8 of 8 | own check, g1-ways |
+| Four-state reset | no unknown control output | 0 unknown | own check, g1-ways |
+| Cells | at most 52,000 | 26,124 in sign-off's synthesis | g1-ways |
 
 ### 1.0 GHz, release 1.2
 
@@ -514,12 +514,12 @@ Open items and known weaknesses:
   estimates, as are power and IR drop, which take the specification's SRAM
   powers.
 - 1.0 GHz grade: DRC ran on four draws of 55 of 273 windows (default and
-  `--seed` 2 to 4) in release 1.2 and in run `g1-walker`, with no
+  `--seed` 2 to 4) in release 1.2 and in run `g1-ways`, with no
   violation; undrawn windows were not checked. In
   release 1.2 the timing models gave a `clk_core` tree path 29 ps longer at
   SS than the 900 MHz models (264.3 against 235.4 ps), because one SRAM
-  clock pin was the latest sink; in the grade as built now it is 232.1 ps
-  and the mean register insertion is within 2.0 ps of release 1.1's
+  clock pin was the latest sink; in the grade as built now it is 246.8 ps
+  and the mean register insertion is within 7.8 ps of release 1.1's
   (`doc/integration.rst`). The timer tick
   run measures with `INCREASE_PERIOD` at 1 and all 1,024 records valid, so a
   fault that tied the tick to the period setting would not show there.
