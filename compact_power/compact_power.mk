@@ -22,7 +22,7 @@ CPOW_RTL = $(addprefix $(CPOW_SRC)/,$(shell python3 -c 'import json; print(" ".j
 # the walker's mend the compact part's clusters of 20 sinks within 40 um gave a tree of seven
 # levels and 259.5 ps, and clusters of 30 within 60 um six levels and 240.7 ps.
 CPOW_FLOW := $(CPOW)/flow
-CPOW_SETTINGS := $(COMPACT_SETTINGS) FLOW_TREE_CORE_LATENCY=241.9 FLOW_TREE_CFG_LATENCY=241.0 \
+CPOW_SETTINGS := $(COMPACT_SETTINGS) FLOW_TREE_CORE_LATENCY=241.9 FLOW_TREE_CFG_LATENCY=241.0 FLOW_ROUTE_SETUP_MARGIN=90 \
     FLOW_TREE_CLUSTER_SIZE=30 FLOW_TREE_CLUSTER_DIAMETER=60
 cpow_make = $(MAKE) --no-print-directory BUILD=$(CPOW_FLOW) RTL="$(CPOW_RTL)" SDC_SHIFT=$(LP_SDC)/dce_shift.sdc \
     PLACE_SCRIPT=flow/place_ways.tcl $(CPOW_SETTINGS)
@@ -61,7 +61,7 @@ compact-power-signoff: compact-power compact-power-views
 	status=0; signoff run $(SIGNOFF_JOBS) signoff/dce_compact_power.toml || status=$$?; \
 	$(MAKE) --no-print-directory compact-power-insertion compact-power-insertion-case || status=1; \
 	$(MAKE) --no-print-directory compact-power-gate-proof compact-power-gate-proof-case || status=1; \
-	$(MAKE) --no-print-directory compact-power-implies-proof compact-power-implies-proof-case compact-power-exact-proof-case || status=1; \
+	$(MAKE) --no-print-directory compact-power-implies-proof compact-power-implies-proof-case compact-power-exact-proof-case compact-power-spare-proof-case || status=1; \
 	$(MAKE) --no-print-directory compact-power-equivalence-rtl compact-power-equivalence-rtl-case || status=1; \
 	$(MAKE) --no-print-directory compact-power-duty compact-power-duty-case || status=1; \
 	$(MAKE) --no-print-directory compact-power-reserve compact-power-reserve-case || status=1; \
@@ -87,5 +87,6 @@ compact-power-ci-function: compact-power-source
 	signoff run signoff/dce_compact_power.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
 	    --out build/signoff/ci.compact_power
 	$(MAKE) --no-print-directory compact-power-gate-proof compact-power-gate-proof-case
-	$(MAKE) --no-print-directory compact-power-implies-proof compact-power-implies-proof-case compact-power-exact-proof-case
+	$(MAKE) --no-print-directory compact-power-implies-proof compact-power-implies-proof-case compact-power-exact-proof-case \
+	    compact-power-spare-proof-case
 	$(MAKE) --no-print-directory compact-power-equivalence-rtl compact-power-equivalence-rtl-case

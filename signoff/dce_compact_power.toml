@@ -75,7 +75,7 @@ top = "params_tb"
 files = ["tests/directed/params_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=params", "+test=refused"]
-defines = ["WALKER_HOLD"]
+defines = ["WALKER_WAYS"]
 
 # The stale rate reading RATE_MIN one cycle early must fail the directed parameter run on the
 # part's copy. Sign-off's bench check runs only the design's own bench.

@@ -84,6 +84,26 @@ compact-power-exact-proof-case:
 	    echo "FAIL the implication proof ended without a counterexample on the chip enable bound, see $(CPOW_CHECK)/exact_case/proof.log"; false; \
 	fi
 
+# the spare way's gate term, as two mutants of sign-off's draw change it, must fail the implication:
+# without the teardown term it opens after a teardown of the same QP, and held at 1 in way 3 it
+# opens that way's gate in every cycle. Neither shows at the ports, so no bench run catches them.
+cpow_walker_case_source = rm -rf $(1) && mkdir -p $(1)/walker && cp walker/compact_power.patch $(1)/walker/ && \
+    patch -s -p1 -d $(1) < $(2) && \
+    $(MAKE) --no-print-directory compact-power-source CPOW_SRC=$(1)/src \
+        CPOW_PATCHES="$(CECO_PATCHES) compact_power/rtl.patch $(1)/walker/compact_power.patch walker/bench.patch"
+.PHONY: compact-power-spare-proof-case
+compact-power-spare-proof-case:
+	@for case in spare_teardown_enable spare_gate_open; do \
+	    $(call cpow_walker_case_source,$(CPOW_CHECK)/$$case,tests/cases/compact_power/$$case.patch) > /dev/null || exit 1; \
+	    if $(call cpow_implies_proof,$(CPOW_CHECK)/$$case/src,$(CPOW_CHECK)/$$case/proof.log); then \
+	        echo "FAIL the implication passed on case $$case, see $(CPOW_CHECK)/$$case/proof.log"; exit 1; \
+	    elif grep -q "proof did fail" $(CPOW_CHECK)/$$case/proof.log; then \
+	        echo "PASS case $$case fails the implication proof as it should"; \
+	    else \
+	        echo "FAIL the implication proof ended without a counterexample on case $$case, see $(CPOW_CHECK)/$$case/proof.log"; exit 1; \
+	    fi; \
+	done
+
 # Release 1.6's RTL against release 1.5's, with each table way's gate enable tied to 1 in copies of
 # both, so that the job sees every change but the enables. Release 1.5's RTL is the golden and
 # release 1.6's is synthesized, because the job takes a netlist as the revised design.

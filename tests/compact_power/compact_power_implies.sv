@@ -5,14 +5,12 @@ module compact_power_implies (
     input clear_active,
     input [3:0] write_enable,
     input [3:0] chip_enable,
-    input [3:0] clock_enable,
-    input [3:0] spare_clock_enable
+    input [3:0] gate_enable
 );
 
-    // release 1.5's table-way gate enable, on the walker's candidate; the macro's gate opens on the
-    // way's enable or on the spare way's term
+    // release 1.5's table-way gate enable, on the walker's candidate; gate_enable is what each way's
+    // SRAM wrapper takes, the way's enable with the spare way's term
     wire [3:0] released_enable;
-    wire [3:0] gate_enable = clock_enable | spare_clock_enable;
 
     genvar way;
 
@@ -39,6 +37,6 @@ bind dce_table compact_power_implies u_implies (
     .clear_active(clear_active),
     .write_enable({ways[3].write_enable, ways[2].write_enable, ways[1].write_enable, ways[0].write_enable}),
     .chip_enable({ways[3].chip_enable, ways[2].chip_enable, ways[1].chip_enable, ways[0].chip_enable}),
-    .clock_enable({ways[3].clock_enable, ways[2].clock_enable, ways[1].clock_enable, ways[0].clock_enable}),
-    .spare_clock_enable(spare_clock_enable)
+    .gate_enable({ways[3].way3.u_way3.clock_enable, ways[2].way2.u_way2.clock_enable,
+                  ways[1].way1.u_way1.clock_enable, ways[0].way0.u_way0.clock_enable})
 );

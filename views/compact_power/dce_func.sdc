@@ -27,26 +27,26 @@ set_load 10.0 [get_ports egr_*]
 
 # west, ingress
 set ingress_inputs [get_ports -filter "direction == input" ing_*]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_queue.entry[0].data[61]$_DFF_P_/CLK}] -max 450 $ingress_inputs
-set_input_delay -clock clk_core -reference_pin [get_pins {u_queue.entry[0].data[61]$_DFF_P_/CLK}] -min 0 $ingress_inputs
-set_output_delay -clock clk_core -reference_pin [get_pins {u_queue.entry[0].data[61]$_DFF_P_/CLK}] -max 450 [get_ports ing_ready]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_queue.entry[0].data[61]$_DFF_P_/CLK}] -min 0 [get_ports ing_ready]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_walker.due_group[19].bits[20]$_SDFF_PP0_/CLK}] -max 450 $ingress_inputs
+set_input_delay -clock clk_core -reference_pin [get_pins {u_walker.due_group[19].bits[20]$_SDFF_PP0_/CLK}] -min 0 $ingress_inputs
+set_output_delay -clock clk_core -reference_pin [get_pins {u_walker.due_group[19].bits[20]$_SDFF_PP0_/CLK}] -max 450 [get_ports ing_ready]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_walker.due_group[19].bits[20]$_SDFF_PP0_/CLK}] -min 0 [get_ports ing_ready]
 
 # east, egress
-set_output_delay -clock clk_core -reference_pin [get_pins {u_queue.entry[0].data[61]$_DFF_P_/CLK}] -max 500 [get_ports egr_*]
-set_output_delay -clock clk_core -reference_pin [get_pins {u_queue.entry[0].data[61]$_DFF_P_/CLK}] -min 0 [get_ports egr_*]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_walker.due_group[19].bits[20]$_SDFF_PP0_/CLK}] -max 500 [get_ports egr_*]
+set_output_delay -clock clk_core -reference_pin [get_pins {u_walker.due_group[19].bits[20]$_SDFF_PP0_/CLK}] -min 0 [get_ports egr_*]
 
 # north, AXI4-Lite and resets
 set north_inputs [get_ports -filter "direction == input" {s_axi_* rst_*}]
 set north_outputs [get_ports -filter "direction == output" s_axi_*]
-set_input_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[12]$_DFF_P_/CLK}] -max 1000 $north_inputs
-set_input_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[12]$_DFF_P_/CLK}] -min 0 $north_inputs
-set_output_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[12]$_DFF_P_/CLK}] -max 1000 $north_outputs
-set_output_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[12]$_DFF_P_/CLK}] -min 0 $north_outputs
+set_input_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[31]$_DFF_P_/CLK}] -max 1000 $north_inputs
+set_input_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[31]$_DFF_P_/CLK}] -min 0 $north_inputs
+set_output_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[31]$_DFF_P_/CLK}] -max 1000 $north_outputs
+set_output_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[31]$_DFF_P_/CLK}] -min 0 $north_outputs
 
 # north, scan
 set scan_inputs [get_ports -filter "direction == input" scan_*]
-set_input_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[12]$_DFF_P_/CLK}] -max 1000 $scan_inputs
-set_input_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[12]$_DFF_P_/CLK}] -min 0 $scan_inputs
-set_output_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[12]$_DFF_P_/CLK}] -max 1000 [get_ports scan_out*]
-set_output_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[12]$_DFF_P_/CLK}] -min 0 [get_ports scan_out*]
+set_input_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[31]$_DFF_P_/CLK}] -max 1000 $scan_inputs
+set_input_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[31]$_DFF_P_/CLK}] -min 0 $scan_inputs
+set_output_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[31]$_DFF_P_/CLK}] -max 1000 [get_ports scan_out*]
+set_output_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[31]$_DFF_P_/CLK}] -min 0 [get_ports scan_out*]

@@ -27,30 +27,30 @@ set_load 4.0 [all_outputs]
 # west and east, on clk_core
 set core_inputs [get_ports -filter "direction == input" ing_*]
 set core_outputs [get_ports {ing_ready egr_*}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_walker.due_group[7].bits[30]$_SDFF_PP0_/CLK}] -max 3000 $core_inputs
-set_input_delay -clock clk_core -reference_pin [get_pins {u_walker.due_group[7].bits[30]$_SDFF_PP0_/CLK}] -min 0 $core_inputs
-set_output_delay -clock clk_core -reference_pin [get_pins {u_walker.due_group[7].bits[30]$_SDFF_PP0_/CLK}] -max 3000 $core_outputs
-set_output_delay -clock clk_core -reference_pin [get_pins {u_walker.due_group[7].bits[30]$_SDFF_PP0_/CLK}] -min 0 $core_outputs
+set_input_delay -clock clk_core -reference_pin [get_pins {u_rate.walker_result_q[65]$_DFF_P_/CLK}] -max 3000 $core_inputs
+set_input_delay -clock clk_core -reference_pin [get_pins {u_rate.walker_result_q[65]$_DFF_P_/CLK}] -min 0 $core_inputs
+set_output_delay -clock clk_core -reference_pin [get_pins {u_rate.walker_result_q[65]$_DFF_P_/CLK}] -max 3000 $core_outputs
+set_output_delay -clock clk_core -reference_pin [get_pins {u_rate.walker_result_q[65]$_DFF_P_/CLK}] -min 0 $core_outputs
 
 # north, AXI4-Lite and resets, on clk_cfg
 set north_inputs [get_ports -filter "direction == input" {s_axi_* rst_*}]
 set north_outputs [get_ports -filter "direction == output" s_axi_*]
-set_input_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[12]$_DFF_P_/CLK}] -max 3000 $north_inputs
-set_input_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[12]$_DFF_P_/CLK}] -min 0 $north_inputs
-set_output_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[12]$_DFF_P_/CLK}] -max 3000 $north_outputs
-set_output_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[12]$_DFF_P_/CLK}] -min 0 $north_outputs
+set_input_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[31]$_DFF_P_/CLK}] -max 3000 $north_inputs
+set_input_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[31]$_DFF_P_/CLK}] -min 0 $north_inputs
+set_output_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[31]$_DFF_P_/CLK}] -max 3000 $north_outputs
+set_output_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[31]$_DFF_P_/CLK}] -min 0 $north_outputs
 
 # scan chains: 0 to 6 on clk_core, 7 on clk_cfg
 set core_scan_inputs [get_ports -filter "direction == input" {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk_core -reference_pin [get_pins {u_walker.due_group[7].bits[30]$_SDFF_PP0_/CLK}] -max 3000 $core_scan_inputs
-set_input_delay -clock clk_core -reference_pin [get_pins {u_walker.due_group[7].bits[30]$_SDFF_PP0_/CLK}] -min 0 $core_scan_inputs
-set_output_delay -clock clk_core -reference_pin [get_pins {u_walker.due_group[7].bits[30]$_SDFF_PP0_/CLK}] -max 3000 $core_scan_outputs
-set_output_delay -clock clk_core -reference_pin [get_pins {u_walker.due_group[7].bits[30]$_SDFF_PP0_/CLK}] -min 0 $core_scan_outputs
-set_input_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[12]$_DFF_P_/CLK}] -max 3000 [get_ports {scan_in[7]}]
-set_input_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[12]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[7]}]
-set_output_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[12]$_DFF_P_/CLK}] -max 3000 [get_ports {scan_out[7]}]
-set_output_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[12]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[7]}]
+set_input_delay -clock clk_core -reference_pin [get_pins {u_rate.walker_result_q[65]$_DFF_P_/CLK}] -max 3000 $core_scan_inputs
+set_input_delay -clock clk_core -reference_pin [get_pins {u_rate.walker_result_q[65]$_DFF_P_/CLK}] -min 0 $core_scan_inputs
+set_output_delay -clock clk_core -reference_pin [get_pins {u_rate.walker_result_q[65]$_DFF_P_/CLK}] -max 3000 $core_scan_outputs
+set_output_delay -clock clk_core -reference_pin [get_pins {u_rate.walker_result_q[65]$_DFF_P_/CLK}] -min 0 $core_scan_outputs
+set_input_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[31]$_DFF_P_/CLK}] -max 3000 [get_ports {scan_in[7]}]
+set_input_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[31]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[7]}]
+set_output_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[31]$_DFF_P_/CLK}] -max 3000 [get_ports {scan_out[7]}]
+set_output_delay -clock clk_cfg -reference_pin [get_pins {u_regs.read_data[31]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[7]}]
 # spare gates of the low-power part
 # The timer holds a gate shut when its enable is tied low, although the test enable opens it
 # in this mode. Set to 1, the tied enable gives the clock that the gate really passes, so the
