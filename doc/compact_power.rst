@@ -6,7 +6,7 @@ table way's SRAM clock gate opened by the way's exact chip enable instead of
 an enable built from flip-flops a cycle ahead, and with the walker's mend. It
 is a drop-in for release 1.5: the outline, the pins with their shapes, the
 pin order, the registers, the port behaviour cycle for cycle (latency 13)
-apart from the walker's choice of candidate, and the mean register insertion
+apart from the records that the walker reads in each slot, and the mean register insertion
 of each clock within 10 ps stay. The part is synthesized and laid
 out again, so its placement, scan chains and spare-cell places are new. Its
 limits are the compact part's with a power goal of at most 34.0 mW, and its
@@ -73,7 +73,9 @@ Three proofs bound the change. Each has a case that must fail.
      - ``compact-power-implies-proof``
      - an enable that also opens in a slot's second cycle; an enable that
        opens after a teardown (within release 1.5's, wider than the chip
-       enable)
+       enable); the spare way's term without its teardown term, and way 3's
+       spare term held at 1 (``compact-power-spare-proof-case``). The
+       checker reads each SRAM wrapper's own gate enable pin.
    * - Release 1.6's RTL equals release 1.5's with the walker's mend, with
        every table gate's enable held at 1 in both (equivalence job, release
        1.5 as the golden side)
@@ -88,13 +90,19 @@ Layout
 ------
 
 The part is laid out in ``build/compact_power/flow`` by the project's flow
-scripts with the compact part's settings (``make compact-power``). Three
+scripts with the compact part's settings (``make compact-power``). Four
 settings differ. Placement runs ``flow/place_ways.tcl``, the tree is held
 to the compact part's tree-stage latencies on placement wires
-(``TREE_CORE_LATENCY`` 241.9 ps and ``TREE_CFG_LATENCY`` 250.5 ps), and
+(``TREE_CORE_LATENCY`` 241.9 ps and ``TREE_CFG_LATENCY`` 241.0 ps), and
 its sinks are clustered 30 within 60 um in place of 20 within 40 um, which
 gave a tree of seven levels on the mended RTL; so the insertion stays
-within 10 ps of release 1.5's.
+within 10 ps of release 1.5's. On the per-way walker a ``clk_cfg`` setting
+of 250.5 ps put ``clk_cfg`` 10.4 ps after release 1.5's at SS on extracted
+wires; 241.0 ps puts it within 2 ps (run ``compact-power-ways``). Repair at
+global and detailed route keeps a setup margin of 90 ps
+(``ROUTE_SETUP_MARGIN``), as placement and the tree stage do: with the
+flow's 40 ps the share divider's worst path ended at +48.6 ps on the flow's
+extraction, below release 1.5's +71.4 ps, and with 90 ps at +136.7 ps.
 
 Each pair of table ways faces one channel of 23.888 um between the macros'
 pin edges. The vertical layers give 663 tracks on M3, 497 on M5 and 373 on
@@ -123,11 +131,16 @@ reserve, because every shared bus crossed over the middle ways a second
 time at the read-data pins. Fixing the capture flip-flops at their read-data
 pins left 568. The trials are in the run record ``compact-power-trial``.
 With this placement the layout before the walker's mend (run
-``compact-power-1.6``) left no M6 or M7 edge over the reserve; the layout
-with the mend (run ``compact-power-walker``) leaves eight on M6 over the
-channel edges of ways 1 and 2 (x = 102 to 104 um and 137 to 138 um, y = 75
-to 80 um), each with free tracks, under hold buffers' nets
-and write-data nets that reach all four ways.
+``compact-power-1.6``) left no M6 or M7 edge over the reserve. With the
+per-way walker the layout at a ``clk_cfg`` setting of 250.5 ps left none
+either, the layout at 241.0 ps left two, and with the route margin of 90 ps
+(run ``compact-power-ways``) ten, all over way 1's western edge (x = 102.0
+to 104.9 um; eight in two gcell rows at y = 62.7 to 63.8 um and two at
+y = 77.0 to 77.5 um), each with free tracks. The nets there cross over ways 1 and 2 from one channel to the
+other at the heights of write-data bits: the buses' nets, their hold
+buffers' nets and repair buffers'. Each way now takes its own set pointer
+from the walker, where one candidate set reached all four before, so eight
+more nets cross to the eastern channel.
 
 The spare grid keeps release 1.4's pitch, mix and group names (31 groups,
 496 cells, all free), and the part's list is

@@ -580,7 +580,7 @@ fix. Runs named here are the ``+test=`` runs of the testbench.
        gate at the clock pin (release 1.6).
      - the way-enable path group in run ``compact-power-trial`` (+204 ps at
        SS on the global-route database) and in sign-off's timing of run
-       ``compact-power-walker`` (+142.7 ps setup at SS, +87.2 ps hold at FF);
+       ``compact-power-ways`` (+203.7 ps setup at SS, +101.7 ps hold at FF);
        ``make compact-power-paths`` on the flow's extraction
    * - P2
      - A placement region that holds only the capture and forwarding cells
@@ -598,8 +598,8 @@ fix. Runs named here are the ``+test=`` runs of the testbench.
        corridor above. The regions are removed after global placement. The
        part's plan counts the channel's tracks.
      - ``make compact-power-reserve`` and its case on release 1.4's global
-       route (18 on M6): 0 edges in run ``compact-power-1.6``, 8 on M6 in
-       the layout with the walker's mend (run ``compact-power-walker``), an
+       route (18 on M6): 0 edges in run ``compact-power-1.6``, 10 on M6 in
+       the layout with the per-way walker (run ``compact-power-ways``), an
        open item; run ``compact-power-trial`` with the three placements
    * - P3
      - An RTL equivalence with the macros as black boxes and their clock
@@ -618,11 +618,11 @@ fix. Runs named here are the ``+test=`` runs of the testbench.
        check compared with release 1.1.
      - moderate
      - The tree settings are named (``TREE_CORE_LATENCY`` 241.9 ps and
-       ``TREE_CFG_LATENCY`` 250.5 ps on placement wires, sink clusters of 30
+       ``TREE_CFG_LATENCY`` 241.0 ps on placement wires, sink clusters of 30
        within 60 um), and the check
        measures release 1.5's layout (211.1 and 122.0 ps, 216.6 and
        123.8 ps) beside the part's.
-     - ``make compact-power-insertion`` (largest difference 8.1 ps) and its
+     - ``make compact-power-insertion`` (largest difference 5.3 ps) and its
        case, release 1.5's figures moved 11 ps away
    * - P5
      - A new synthesis and placement restitch the scan chains by location,
@@ -636,10 +636,10 @@ fix. Runs named here are the ``+test=`` runs of the testbench.
        worst leaves the share divider unbounded.
      - low
      - The target is on the divider's own worst path.
-     - sign-off's timing of run ``compact-power-walker`` (+120.0 ps at SS on
-       ``u_share.second_remainder[4]``, release 1.5: +87.6 ps); ``make
+     - sign-off's timing of run ``compact-power-ways`` (+145.9 ps at SS on
+       ``u_share.third_remainder[11]``, release 1.5: +87.6 ps); ``make
        compact-power-paths`` against release 1.5's figure on the flow's
-       extraction (+109.1 ps against +71.4 ps)
+       extraction (+136.7 ps against +71.4 ps)
    * - W1
      - The walker's candidate is record n mod 1024 in slot n, so a due record
        whose way the command of its slot reads waits a whole pass, and a

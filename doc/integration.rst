@@ -852,7 +852,8 @@ Release 1.6 is release 1.5's function with the walker's mend and with each
 table way's SRAM clock gate opened by its exact chip enable, described in ``doc/compact_power.rst``. It
 is a drop-in for release 1.5: the outline, the pins and their shapes, the pin
 order, the registers and the port behaviour cycle for cycle, apart from the
-walker's choice of candidate (the walker's mend), are release 1.5's, and
+records that the walker reads in each slot (the walker's mend), are release
+1.5's, and
 sign-off's ``[frozen]`` table holds the first four against release 1.5's
 final layout (``ports``, ``pins``, ``pin_order``, ``outline``). The part is
 synthesized and laid out again, so the cells, the clock tree and the
@@ -870,34 +871,35 @@ compact-eco-figures``) and the timing models' checks.
      - Release 1.6
    * - mean ``clk_core`` insertion, SS and FF
      - 211.1 ps, 122.0 ps
-     - 212.0 ps, 124.8 ps
+     - 216.4 ps, 125.3 ps
    * - mean ``clk_cfg`` insertion, SS and FF
      - 216.6 ps, 123.8 ps
-     - 224.7 ps, 128.6 ps
+     - 215.0 ps, 123.1 ps
    * - ``clk_core`` skew, SS and FF
      - 43.2 ps, 26.1 ps
-     - 37.7 ps, 23.8 ps
+     - 57.8 ps, 33.5 ps
    * - ``clk_cfg`` skew, SS and FF
      - 4.2 ps, 5.5 ps
-     - 6.7 ps, 4.4 ps
+     - 7.2 ps, 6.1 ps
    * - timing models' ``clk_core`` and ``clk_cfg`` tree path, SS
      - 235.1 ps, 221.3 ps
-     - 234.3 ps, 241.3 ps
+     - 248.5 ps, 231.9 ps
    * - timing models' minimum ``clk_cfg`` period, SS
      - 655.9 ps
-     - 591.6 ps
+     - 611.0 ps
 
-The mean insertion of each clock is within 8.1 ps of release 1.5's at SS and
+The mean insertion of each clock is within 5.3 ps of release 1.5's at SS and
 FF, so the top's tree needs no change (``make compact-power-insertion``).
+The figures are those of the layout of run ``compact-power-ways``.
 
 The scan chains keep their number (eight), their ports and their clocks, but
 a new synthesis and placement restitched them by location, so the top
 generates its test patterns again for release 1.6.
 
-The power of the part and of each group and macro is in the run record
-``compact-power-walker``. The table ways' gates open in 38.0% to 43.5% of the
-workload's cycles, exactly as their chip enables, against 60.9% to 64.3% in
-release 1.5 (``make compact-power-duty``).
+The part draws 33.45 mW in the workload run (run ``compact-power-ways``).
+The table ways' gates open in 40.5% to 46.2% of the workload's cycles,
+exactly as their chip enables, against 61.0% to 64.5% in release 1.5 with
+the same walker (``make compact-power-duty``).
 
 The part holds 496 spare cells in 31 groups on release 1.4's grid, pitch,
 mix and group names, all free. Their places are new:

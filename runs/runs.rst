@@ -289,3 +289,12 @@ trials ``scan1`` and ``bal1`` to ``bal6`` share the record
      - 15 (0 short of tracks)
      - 0
      - 5,472
+   * - ``compact-power-ways``
+     - b656bef
+     - release 1.6 with the per-way walker, GDS and full sign-off (SIGNOFF PASS with --record; the reserve check failed with 10 M6 edges)
+     - +142.1
+     - 0
+     - +16.7
+     - 10 (0 short of tracks)
+     - 0
+     - 5,692

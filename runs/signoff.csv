@@ -63,20 +63,20 @@ dce_compact_eco,timed_endpoints,31608
 dce_compact_eco,wire_length_um,292824
 dce_compact_power,bench_latency_cycles,13
 dce_compact_power,bench_throughput_meps,450.05
-dce_compact_power,cell_area_um2,5494.36
+dce_compact_power,cell_area_um2,5692.12
 dce_compact_power,core_area_um2,19320.2
 dce_compact_power,die_area_um2,20575.3
 dce_compact_power,die_aspect,1.6
 dce_compact_power,excepted_endpoints,0
 dce_compact_power,exceptions,5
-dce_compact_power,hold_slack_ns,0.017155
+dce_compact_power,hold_slack_ns,0.016717
 dce_compact_power,latency_spread_cycles,0
 dce_compact_power,period_ns,1.111
-dce_compact_power,power_mw,33.0105
-dce_compact_power,setup_slack_ns,0.115598
-dce_compact_power,synth_cells,29212
-dce_compact_power,timed_endpoints,31618
-dce_compact_power,wire_length_um,301822
+dce_compact_power,power_mw,33.4539
+dce_compact_power,setup_slack_ns,0.142084
+dce_compact_power,synth_cells,29488
+dce_compact_power,timed_endpoints,31764
+dce_compact_power,wire_length_um,306000
 dce_eco,bench_latency_cycles,13
 dce_eco,bench_throughput_meps,450.05
 dce_eco,cell_area_um2,5417.42

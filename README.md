@@ -15,12 +15,13 @@ metal-only change that closes the ingress port at the edge that clears
 `ENABLE`. Release 1.6 is release 1.5's function with each table way's
 SRAM clock gate opened by its exact chip enable, laid out again in release
 1.5's place. Release 1.6 and the 1.0 GHz grade as built now carry the
-walker's mend, with which a due record whose way is busy in its slot is
-looked at again in the next slot. Releases 1.0 to 1.3 drop into the same place at the top, and
+walker's mend, a pointer for each way, with which a due record whose way is
+busy waits for the first slot that leaves its way free. Releases 1.0 to
+1.3 drop into the same place at the top, and
 releases 1.4 to 1.6 into a smaller one. Being flat, its flat timing is the
 level's own timing.
 
-![routed layout of the compact part, release 1.6 with the walker's mend (run compact-power-walker)](runs/compact-power-walker/routed.png)
+![routed layout of the compact part, release 1.6 with the per-way walker (run compact-power-ways)](runs/compact-power-ways/routed.png)
 
 ## Status
 
@@ -31,25 +32,28 @@ its candidate slot reads waits a whole pass of 1,024 slots, and traffic in
 step with the walk can keep it from the walker until its age comes round;
 a CNP 128 ticks after a cut then raises the rate. The interface's errata
 name the fault for those releases. In release 1.6 and the 1.0 GHz grade as
-built now, a due candidate whose way is busy stays the candidate for one
-more slot, once (`walker/rtl.patch`, applied last on each part's copy;
-interface, section Increase-timer walker, and its stated limit). The
-testbench's model takes the same rule, and the walker run adds the two
-blocked-record cases, each checking the blocked record's update after
-every period tick and the cut (`walker/bench.patch`). They pass on both
-parts and fail on each without the RTL mend (`make walker-bench-case`:
-record 320 gets no update after any of 31 ticks and its CNP sends rate
-49168 in place of the cut to 16420). Both parts were laid out again from an
-empty build folder at commit b269810 and signed off with their locked
-limits: the grade in run `g1-walker` (SIGNOFF PASS in 1,501 s with
-`--record`; the insertion check, tick run, walker cases and own checks
-passed) and release 1.6 in run `compact-power-walker` (SIGNOFF PASS in
-1,406 s with `--record`; the insertion check, three proofs, duty run, path,
-spare-cell and walker checks passed, each with its case). In release 1.6's
-target two own checks failed: the global-route reserve (8 M6 edges against
-0, open below) and the own scan check, whose chain trace stopped at a
-scan-mode inverter pair that repair had made; the trace was mended (commit
-a73641e) and then passed on the same layout with a new failing case.
+built now the walker keeps a set pointer for each way, a turn and a spare
+way (`walker/rtl.patch` for the grade, `walker/compact_power.patch` for
+release 1.6; interface, section Increase-timer walker, and its stated
+limit). The candidate, at the turn's way and pointer, waits for the first
+slot that leaves its way free, whatever the phase of the traffic, and the
+spare way reads another way's record in each slot in which the candidate's
+way is busy, so a way busy in every slot stops only its own records.
+Without commands the walk is the same as before, one record a slot in
+index order. The testbench's model takes the same rule, and the walker run
+has three blocked-record cases, each checking the blocked record's update
+after every period tick and the cut (`walker/bench.patch`). All three pass
+on both parts; cases 1 and 2 fail on each part without the mend (`make
+walker-bench-case`), and case 3, refused setups in two slots running,
+fails on a walk that holds a due candidate for one slot, once (`make
+walker-bench-case-hold`). Both parts were laid out again and signed off with their locked
+limits: the grade in run `g1-ways` (layout at commit a88a1c4; SIGNOFF PASS
+in 2,254 s with `--record`; the insertion check, tick run, walker cases and
+own checks passed) and release 1.6 in run `compact-power-ways` (layout
+with the inputs of commit b656bef; SIGNOFF PASS in 1,463 s with
+`--record`; the insertion check, three proofs, duty run, path, spare-cell
+and walker checks passed, each with its case, and the global-route reserve
+failed with 10 M6 edges, open below).
 Release 1.6's synthesized and placed netlists are proved against its RTL
 in its own build folder by CI (`make compact-power-ci-layout`), which also
 runs its flow through placement, the floorplan check with its cases and
@@ -60,9 +64,10 @@ Release 1.6 is the power recovery of the compact part, described in
 gate, now the super-low-Vt `ICGx8DC`, opens on the way's exact chip enable,
 decoded from the back-pointer banks' read data with the flip-flop terms ORed
 first (`compact_power/rtl.patch`, then the walker's mend, on a copy in
-`build/compact_power/src`). The gates open in 38.0% to 43.5% of the
-workload's cycles, as their chip enables, against 60.9% to 64.3% in release
-1.5 (run `compact-power-walker`). Three proofs bound the change, each with
+`build/compact_power/src`); the spare way's term joins in the last gate.
+The gates open in 40.5% to 46.2% of the workload's cycles, as their chip
+enables, against 61.0% to 64.5% in release 1.5 with the same walker (run
+`compact-power-ways`). Three proofs bound the change, each with
 a failing case: the gate enable covers the chip enable on a top that holds
 both units, each enable implies release 1.5's and its own chip enable, and
 the RTL equals release 1.5's with the walker's mend with every table gate
@@ -71,7 +76,7 @@ release 1.5's outline, pins, grid and spare grid. Global placement keeps
 each way's input cells on its side of its channel and every other cell out
 of the channels; the layout before the mend left no gcell edge over the
 router's reserve on M6 or M7 (release 1.4: 18), and the layout with the
-mend leaves 8 on M6. Keeping the capture and forwarding cells there as
+per-way walker leaves 10 on M6. Keeping the capture and forwarding cells there as
 well, as the review proposed, left 121 such edges, and fixing the capture
 flip-flops at their pins left 568 (run `compact-power-trial`). Its figures
 are in the first table below.
@@ -239,31 +244,31 @@ outline is fixed for both grades: a die of 206.496 x 129.060 um
 
 ### Compact 900 MHz with exact table-way gates and the walker's mend, release 1.6
 
-The figures below come from run `compact-power-walker` (layout built at
-commit b269810, sign-off with `--record`), sign-off's timing tables of that
-run, and the checks of `make compact-power-signoff` and the own checks on
-the same layout (own checks with the scan trace of commit a73641e).
+The figures below come from run `compact-power-ways` (layout with the
+inputs of commit b656bef, sign-off with `--record`), sign-off's timing
+tables of that run, and the checks of `make compact-power-signoff` and the
+own checks on the same layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Power in the workload, TT (estimate) | <= 34.0 mW | 33.01 mW (release 1.5: 35.41) | compact-power-walker |
-| Way-enable path group, setup at SS | >= +20 ps | +142.7 ps | compact-power-walker |
-| Way-enable path group, hold at FF | >= 0 | +87.2 ps | compact-power-walker |
-| Share divider's own worst path, setup at SS | >= +87.6 ps | +120.0 ps | compact-power-walker |
-| Setup at SS, 5% OCV, both modes | >= 0 | +115.6 ps | compact-power-walker |
-| Hold at SS and FF | >= 0 | +17.2 ps (FF) | compact-power-walker |
-| Hold at the 848 macro input pins, FF | >= 0 | +23.6 ps (`u_bptr.banks[2]` `wd_in[9]`; release 1.5: +23.3), setup into them +132.6 ps at SS (release 1.5: +117.2) | compact-power-walker |
-| gcell edges over the router's reserve, M6 and M7 | 0 | **8** and 0, all with free tracks (release 1.4: 18 on M6); a listed miss | compact-power-walker |
-| Mean insertion against release 1.5, SS and FF | within 10 ps | `clk_core` +0.9 and +2.8 ps, `clk_cfg` +8.1 and +4.8 ps | compact-power-walker |
-| Ports, pins, pin order, outline against release 1.5 | no change | no change (`frozen`) | compact-power-walker |
-| Walker's blocked-record cases | pass; fail without the mend | pass (bench and gate level); fail on the unmended walker | compact-power-walker |
-| Static IR drop, SLVT share, straps on M6 and M7 | <= 3%; <= 28%; <= 25% each | 0.71%; 4.26%; 7.11% and 6.35% | compact-power-walker |
-| Shapes above M7 | none | none | compact-power-walker |
-| DRC | no class beyond a stock block's, four draws | four draws of 46 of 228 windows (default, `--seed` 2 to 4), clean | compact-power-walker |
-| Scan chains, four-state reset | 8, no unknown output | 8 of 8, 0 unknown | compact-power-walker |
-| Faults caught | every `[[fault]]` | 5 of 5 | compact-power-walker |
-| Coverage, mutants all and control | >= 90%; >= 85%, >= 70% | 100%; 96.7%, 90.0% | compact-power-walker |
-| Cells | at most 52,000 | 29,212 in sign-off's synthesis | compact-power-walker |
+| Power in the workload, TT (estimate) | <= 34.0 mW | 33.45 mW (release 1.5: 35.41) | compact-power-ways |
+| Way-enable path group, setup at SS | >= +20 ps | +203.7 ps | compact-power-ways |
+| Way-enable path group, hold at FF | >= 0 | +101.7 ps | compact-power-ways |
+| Share divider's own worst path, setup at SS | >= +87.6 ps | +145.9 ps | compact-power-ways |
+| Setup at SS, 5% OCV, both modes | >= 0 | +142.1 ps | compact-power-ways |
+| Hold at SS and FF | >= 0 | +16.7 ps (FF) | compact-power-ways |
+| Hold at the 848 macro input pins, FF | >= 0 | +26.5 ps (`u_bptr.banks[0]` `addr_in[2]`; release 1.5: +23.3), setup into them +159.4 ps at SS (release 1.5: +117.2) | compact-power-ways |
+| gcell edges over the router's reserve, M6 and M7 | 0 | **10** and 0, all with free tracks (release 1.4: 18 on M6); a listed miss | compact-power-ways |
+| Mean insertion against release 1.5, SS and FF | within 10 ps | `clk_core` +5.3 and +3.3 ps, `clk_cfg` -1.6 and -0.7 ps | compact-power-ways |
+| Ports, pins, pin order, outline against release 1.5 | no change | no change (`frozen`) | compact-power-ways |
+| Walker's blocked-record cases | pass; 1 and 2 fail without the mend | pass (bench and gate level); fail on the unmended walker | compact-power-ways |
+| Static IR drop, SLVT share, straps on M6 and M7 | <= 3%; <= 28%; <= 25% each | 0.74%; 5.08%; 7.11% and 6.35% | compact-power-ways |
+| Shapes above M7 | none | none | compact-power-ways |
+| DRC | no class beyond a stock block's, four draws | four draws of 46 of 228 windows (default, `--seed` 2 to 4), clean | compact-power-ways |
+| Scan chains, four-state reset | 8, no unknown output | 8 of 8, 0 unknown | compact-power-ways |
+| Faults caught | every `[[fault]]` | 5 of 5 | compact-power-ways |
+| Coverage, mutants all and control | >= 90%; >= 85%, >= 70% | 100%; 90.0%, 90.0% | compact-power-ways |
+| Cells | at most 52,000 | 29,488 in sign-off's synthesis | compact-power-ways |
 
 ### Compact 900 MHz, release 1.5
 
@@ -556,31 +561,39 @@ Open items and known weaknesses:
   `compact-power-trial`). Only the ways' input cells are kept there, and only
   during global placement, so the hold buffers on the ways' inputs and the
   spare groups are not grouped.
-- Release 1.6: global route leaves 8 gcell edges over the router's
-  reserve on M6 (target 0), over the channel edges of ways 1 and 2, each
-  with free tracks; detailed routing ended with no violation (pending row
-  `compact-power-reserve`, run `compact-power-walker`). The nets there are
-  hold buffers' and write-data nets that reach all four ways. The layout
-  before the mend had none; tree settings of 20/40 and 40/80 on the same
-  placement gave 17 and 16, and no placement or hold-repair change was
-  tried.
-- Release 1.6: the mean `clk_cfg` insertion at SS is 8.1 ps over release
-  1.5's, 1.9 ps inside the 10 ps bound.
-- Walker's mend: the hold is once. A due record whose way is read by the
-  commands of both its candidate slot and the next waits for the next pass,
-  so a stream that reads a way in two slots running in step with the walk
-  can still keep a record from the walker; the interface states this limit
-  rather than the issue's "whatever the phase of the traffic". Holding until
-  the way is free stopped the whole walk under one busy destination and
-  failed the walker run's check of review row S4. The blocked-record cases
-  check one stream period (every fourth slot) and three refused setups, not
-  other phases.
-- Walker's mend: on the unmended walker the walker run fails 142 checks:
-  the cases' four summary lines, which `make walker-bench-case` requires,
-  and the model's comparisons of flow and record updates and counters,
-  which fail wherever the mended model expects a hold. The target allows
-  no other failure, but it does not show the cases failing against a model
-  that otherwise matches the unmended walk.
+- Release 1.6: global route leaves 10 gcell edges over the router's
+  reserve on M6 (target 0), all over way 1's western edge, each with free
+  tracks; detailed routing ended with no violation (pending row
+  `compact-power-reserve`, run `compact-power-ways`). The nets there cross
+  over ways 1 and 2 at the heights of write-data bits; each way now takes
+  its own walker pointer, eight more nets across. The first layout of the
+  same RTL, with `clk_cfg`'s tree-stage setting at 250.5 ps, left none but
+  put `clk_cfg` 10.4 ps after release 1.5's at SS; at 241.0 ps it left 2,
+  but with the route stages' setup margin of 40 ps the share divider ended
+  23 ps below release 1.5's slack, and the margin of 90 ps that mends that
+  leaves 10. No placement or hold-repair change was tried.
+- Walker's mend: a way that the commands read in every slot holds the
+  turn, and its records then wait while the spare way walks the other
+  three; the interface states that limit. B, the slots in which the
+  candidate's way is busy, has no bound of its own, so the age is exact
+  only while the stated sum holds. The three blocked-record cases check one
+  stream period (every fourth slot), three refused setups and three pairs
+  of refused setups, not other phases, and no run checks the bound of
+  1,023 + B slots in general.
+- Walker's mend: on the unmended walker the walker run fails 223 checks
+  on either part, and on the hold-once walk 200: the cases' own lines,
+  which the targets require, and the model's comparisons of flow and
+  record updates and counters, which fail wherever the mended model walks
+  differently. The targets allow no other failure, but they do not show
+  the cases failing against a model that otherwise matches the walk under
+  test.
+- The table ways' gate enable proof of release 1.6 ran, and passed, on a
+  pair top that still named ports the table no longer had (`candidate_set`
+  and the read-candidate outputs) and left the new ones unconnected; the
+  reader did not stop on the unknown ports. The implication proof, read by
+  another reader, stopped on them, and the pair top was mended before any
+  recorded run. The gate proof's script does not check that every port of
+  the table is connected.
 - Release 1.6 and the mended grade: DRC ran on four draws each (default
   and `--seed` 2 to 4; 46 of 228 and 55 of 273 windows a draw), with no
   violation; undrawn windows were not checked, and no release run was made
@@ -589,17 +602,21 @@ Open items and known weaknesses:
   path gained 48.1 ps of data path and 8.7 ps of clock over release 1.5's,
   through differently mapped first stages and two fewer full adders; how
   much came from the mapping and how much from the wires was not separated
-  (`runs/compact-power-1.6`). The mended layout's divider path (+120.0 ps)
+  (`runs/compact-power-1.6`). The per-way walker's layout keeps a route
+  margin of 90 ps for the divider's sake (+145.9 ps in sign-off); its path
   was not read in full.
-- Release 1.6: sign-off's mutant check leaves one survivor of all mutants
-  on the part's RTL, a late-enable term stuck at 1 in way 0 that widens the
-  gate after a teardown; the bench cannot see it at the ports, and the
-  implication proof's case makes the same change in all four ways, not the
-  single-way mutant. Control survivors: the capture gate's enable stuck at 1
-  and `s_axi_wvalid` stuck at 1 in the register unit's write accept.
+- Release 1.6: sign-off's mutant check leaves three survivors of all
+  mutants on the part's RTL (27 of 30 caught, bar 26): a late-enable term
+  stuck at 1 in way 0 that widens the gate after a teardown, the same term
+  of the spare way's gate, and way 3's spare term held at 1, which opens
+  its gate in every cycle. None shows at the ports, so no bench run can
+  catch them; the implication proof catches each form by a case, the
+  first in all four ways rather than in way 0 alone. Control survivors:
+  the capture gate's enable stuck at 1 and `s_axi_wvalid` stuck at 1 in the
+  register unit's write accept.
 - Release 1.6: the part's path check (`make compact-power-paths`) reads the
-  flow's extraction, which gives the divider about 16 ps less than
-  sign-off's, so its divider bound is release 1.5's figure on the same
+  flow's extraction, which gives the divider 9 ps less than sign-off's in
+  run `compact-power-ways`, so its divider bound is release 1.5's figure on the same
   extraction (+71.4 ps), not +87.6 ps. The +87.6 ps target is read from
   sign-off's timing tables.
 - Release 1.6: the hand-off constraint check now compares only
@@ -661,13 +678,14 @@ sequence.
 | `make` | the layout to GDS, with pictures after placement, tree and routing |
 | `make signoff` | rebuilds every layout to GDS with its views, then runs four streams side by side, each sign-off run on four cores: `signoff run` on `signoff/dce.toml` and `signoff/dce_eco.toml`, the change's equivalence job and the own checks on the change's layout; the 1.0 GHz grade's (`make g1-signoff`); the compact part's (`make compact-signoff`) and release 1.5's (`make compact-eco-signoff`); and release 1.6's (`make compact-power-signoff`) followed by the low-power part's (`make lp-signoff`) |
 | `make compact-power`, `make compact-power-views` | release 1.6 to GDS in `build/compact_power/flow`, and its hand-off views in `build/compact_power/views` |
-| `make compact-power-signoff` | `signoff run signoff/dce_compact_power.toml`, the insertion check against release 1.5, the three proofs, the duty run, the reserve check, the enable and divider paths, the floorplan case, the spare-cell check, the walker's cases on the unmended walker and the own checks with the clock figures, each with its case |
+| `make compact-power-signoff` | `signoff run signoff/dce_compact_power.toml`, the insertion check against release 1.5, the three proofs with the spare-term cases, the duty run, the reserve check, the enable and divider paths, the floorplan case, the spare-cell check, the walker's cases on the unmended walker and the own checks with the clock figures, each with its case |
 | `make compact-power-ci-layout`, `make compact-power-ci-early` | release 1.6's part of CI: the flow through placement with the floorplan check and its cases, the equivalence proofs of the synthesized and placed netlists, and sign-off's early check on the placed DEF |
-| `make walker-bench-case` | the walker run on copies of the grade and release 1.6 without the walker's RTL mend, which must fail with the blocked-record cases' own lines (part of `g1-signoff` and `compact-power-signoff`) |
+| `make walker-bench-case` | the walker run on copies of the grade and release 1.6 without the walker's RTL mend, which must fail with cases 1 and 2's own lines (part of `g1-signoff` and `compact-power-signoff`) |
+| `make walker-bench-case-hold` | the walker run on the grade's copy with a walk that holds a due candidate for one slot, once (`tests/cases/walker/hold_once.patch`), which must fail with case 3's own lines (part of `g1-signoff`) |
 | `make compact-power-spare-list` | release 1.6's spare-cell list (`doc/compact_power_spare_cells.rst`) |
 | `make compact-power-groups`, `make compact-power-groups-case` | power by group (clock, sequential, combinational, macros) from the last `dce_compact_eco` and `dce_compact_power` sign-off runs' tables of instances, and its case that fails |
 | `make g1`, `make g1-views` | the 1.0 GHz grade to GDS in `build/g1/flow`, and its hand-off views in `build/g1/views` |
-| `make g1-signoff` | `signoff run signoff/dce_1g.toml`, the insertion check, the timer tick run with their cases, the walker's cases on the unmended walker, and the own checks on the grade's layout |
+| `make g1-signoff` | `signoff run signoff/dce_1g.toml`, the insertion check, the timer tick run with their cases, the walker's cases on the unmended walker and on the hold-once walk, and the own checks on the grade's layout |
 | `make g1-trial` | release 1.1's layout timed under the grade's constraints |
 | `make lp`, `make lp-views` | the low-power part to GDS in `build/lp/flow`, and its hand-off views in `build/lp/views` |
 | `make lp-signoff` | `signoff run signoff/dce_lp.toml`, the insertion check, the gate enable proof, the spare-cell check with their cases, the duty run and the own checks on the part's layout |
