@@ -74,9 +74,11 @@ the RTL equals release 1.5's with the walker's mend with every table gate
 held open. The part is laid out again in `build/compact_power/flow` in
 release 1.5's outline, pins, grid and spare grid. Global placement keeps
 each way's input cells on its side of its channel and every other cell out
-of the channels; the layout before the mend left no gcell edge over the
-router's reserve on M6 or M7 (release 1.4: 18), and the layout with the
-per-way walker leaves 10 on M6. Keeping the capture and forwarding cells there as
+of the channels, and repair at the route stages keeps the setup margin of
+90 ps that placement and the tree stage keep, so that the share divider
+keeps release 1.5's slack. The layout before the mend left no gcell edge
+over the router's reserve on M6 or M7 (release 1.4: 18), and the layout
+with the per-way walker leaves 10 on M6. Keeping the capture and forwarding cells there as
 well, as the review proposed, left 121 such edges, and fixing the capture
 flip-flops at their pins left 568 (run `compact-power-trial`). Its figures
 are in the first table below.
@@ -87,7 +89,7 @@ parts on a fresh clone and gave SIGNOFF PASS for six configurations and
 for `--release` of the part, but `make signoff` did not reach its end, and
 its layouts of release 1.6 and the grade are not the ones built now. No
 release run has been made on the mended parts. CI (`.ci/run`, empty HOME,
-clean clone of f4d63a4, nothing else running) passed in 619 s.
+clean clone of 9ae8903, nothing else running) passed in 714 s.
 
 Release 1.5 is a metal-only change order on release 1.4's routed database,
 described in [doc/compact_eco.rst](doc/compact_eco.rst). In releases 1.0 to
