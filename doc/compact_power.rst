@@ -138,9 +138,13 @@ either, the layout at 241.0 ps left two, and with the route margin of 90 ps
 to 104.9 um; eight in two gcell rows at y = 62.7 to 63.8 um and two at
 y = 77.0 to 77.5 um), each with free tracks. The nets there cross over ways 1 and 2 from one channel to the
 other at the heights of write-data bits: the buses' nets, their hold
-buffers' nets and repair buffers'. Each way now takes its own set pointer
-from the walker, where one candidate set reached all four before, so eight
-more nets cross to the eastern channel.
+buffers' nets and repair buffers'. Seven of the 21 nets there are outputs
+of hold buffers that global-route repair placed in the eastern channel and
+that drive loads in the western one, whose input nets come from the west:
+such a bit crosses the middle ways twice. Each way also takes its own set
+pointer from the walker, where one candidate set reached all four before,
+so eight more nets cross to the eastern channel. Keeping each hold buffer
+on its driver's side was not tried.
 
 The spare grid keeps release 1.4's pitch, mix and group names (31 groups,
 496 cells, all free), and the part's list is

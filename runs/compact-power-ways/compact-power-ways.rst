@@ -152,8 +152,14 @@ western channel to the eastern one at the height of a write-data bit: the
 shared buses, their hold buffers' nets and repair buffers'. Each way now
 takes its own set pointer from the walker, where one candidate set reached
 all four ways before, so eight more nets cross to the eastern channel.
-Every such edge has free tracks, and detailed routing ended with no
-violation. No placement or hold-repair change was tried.
+Seven of the 21 nets over these edges are outputs of hold buffers that
+global-route repair placed in the eastern channel (x = 140 to 141 um) and
+that drive loads in the western one (x = 89 to 101 um); their input nets
+come from drivers in the west, so each such bit crosses the middle ways
+twice (for example ``_09131_`` from x = 101 um to ``hold6016`` at x = 141
+um, whose output ``net5224`` returns to ``_28977_`` at x = 101 um). Every
+such edge has free tracks, and detailed routing ended with no violation.
+Keeping each hold buffer on its driver's side was not tried.
 
 DRC
 ---

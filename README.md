@@ -573,7 +573,10 @@ Open items and known weaknesses:
   put `clk_cfg` 10.4 ps after release 1.5's at SS; at 241.0 ps it left 2,
   but with the route stages' setup margin of 40 ps the share divider ended
   23 ps below release 1.5's slack, and the margin of 90 ps that mends that
-  leaves 10. No placement or hold-repair change was tried.
+  leaves 10. Seven of the 21 nets over those edges are outputs of hold
+  buffers that repair placed in the eastern channel with loads in the
+  western one, so those bits cross twice; keeping each hold buffer on its
+  driver's side was not tried.
 - Walker's mend: a way that the commands read in every slot holds the
   turn, and its records then wait while the spare way walks the other
   three; the interface states that limit. B, the slots in which the
